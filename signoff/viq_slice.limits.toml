@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 66.096 x 65.880 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4355.0

@@ -91,3 +91,8 @@ min = 6.0
 [[goal]]
 figure = "bench_issue_per_cycle"
 min = 6.0
+
+# outline at RTL freeze: 319.950 x 173.340 um, two rows of four slices on the spine
+[[goal]]
+figure = "die_area_um2"
+max = 55461.0
