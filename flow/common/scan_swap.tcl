@@ -3,10 +3,17 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # flops to scan flops of the same drive and threshold voltage
+# Synchronizer stages stay plain flops, so that shift never loads a crossing.
+# They are known by the wrapper's leaf names, which survive flattening.
 set swapped 0
+set exempt {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+    continue
+  }
+  if {[regexp {(^|[./])u_(first|second)$} [string map {\\ ""} [$inst getName]]]} {
+    lappend exempt [$inst getName]
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -74,4 +81,4 @@ foreach inst [$block getInsts] {
     lappend others [$inst getName]
   }
 }
-puts "scan swap: $swapped flops, $gates clock gates moved to scan_en, [llength $others] other sequential cells $others"
+puts "scan swap: $swapped flops, $gates clock gates moved to scan_en, [llength $exempt] synchronizer stages kept $exempt, [llength $others] other sequential cells $others"

@@ -14,5 +14,6 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 8.1 -offset 1.35
 add_pdn_connect -grid slice -layers {M1 M2}
-add_pdn_connect -grid slice -layers {M2 M5}
+# the stacks' landings on M3 and M4 sit on a track, as at the top
+add_pdn_connect -grid slice -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid slice -layers {M5 M6}

@@ -46,6 +46,11 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.32
 export GPL_TIMING_DRIVEN = 1
+# The spine's horizontal wires overflowed where they cross the grid's via
+# stacks, most of all over the middle of the spine. A site of padding on each
+# side and a routability aim of 0.9 spread the cells there.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H = M4

@@ -18,19 +18,7 @@ proc port_names {pattern} {
   return $names
 }
 
-# dispatch above the middle two columns
-set middle_west [plan::column_left $core_x0 $slice_width 1]
-set middle_east [expr {[plan::column_left $core_x0 $slice_width 2] + $slice_width}]
-set_io_pin_constraint -pin_names [port_names disp_*] \
-  -region [format "top:%.3f-%.3f" $middle_west $middle_east]
-
-# completion at the centre of the south edge, straddling the middle channel
-set centre [expr {($middle_west + $slice_width + [plan::column_left $core_x0 $slice_width 2]) / 2.0}]
-set completion_half 8.0
-set_io_pin_constraint -pin_names [port_names cmpl_*] \
-  -region [format "bottom:%.3f-%.3f" [expr {$centre - $completion_half}] [expr {$centre + $completion_half}]]
-
-# M7 tracks on the south edge that no power strap covers
+# M7 tracks on an edge that no power strap covers
 set tech_layer [[ord::get_db_tech] findLayer M7]
 set straps {}
 foreach net {VDD VSS} {
@@ -46,6 +34,7 @@ foreach net {VDD VSS} {
     }
   }
 }
+set straps [lsort -unique $straps]
 set track_xs [lmap x [[$block findTrackGrid $tech_layer] getGridX] {expr {$x / double($dbu)}}]
 proc free_tracks {west east track_xs straps} {
   set tracks {}
@@ -67,33 +56,90 @@ proc free_tracks {west east track_xs straps} {
   return $tracks
 }
 
-# Each column's two issue ports are spread evenly over its width in bit
-# order, the north slice's on the west half and the south slice's on the
-# east half, so that their M7 wires cross the south slice side by side. Left
-# to the pin placer they bunch below the slices' issue pins and overflow M7.
-for {set column 0} {$column < 4} {incr column} {
-  set west [expr {[plan::column_left $core_x0 $slice_width $column] + 1.0}]
-  set east [expr {$west + $slice_width - 2.0}]
-  if {$column == 1} {
-    set east [expr {$centre - $completion_half - 1.0}]
-  } elseif {$column == 2} {
-    set west [expr {$centre + $completion_half + 1.0}]
-  }
-  set names {}
-  foreach slice [list $column [expr {$column + 4}]] {
-    lappend names "issue_valid\[$slice\]"
-    for {set bit [expr {72 * $slice}]} {$bit < 72 * ($slice + 1)} {incr bit} {
-      lappend names "issue_op\[$bit\]"
-    }
-  }
-  set tracks [free_tracks $west $east $track_xs $straps]
+proc spread {names tracks y} {
   set step [expr {double([llength $tracks]) / [llength $names]}]
+  if {$step < 1.0} {
+    error "[llength $names] pins on [llength $tracks] free tracks"
+  }
   set index 0
   foreach name $names {
-    set x [lindex $tracks [expr {int($index * $step)}]]
-    place_pin -pin_name $name -layer M7 -location [list $x 0] -force_to_die_boundary
+    set x [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    place_pin -pin_name $name -layer M7 -location [list $x $y] -force_to_die_boundary
     incr index
   }
+}
+
+proc pin_x {master name} {
+  set box [[$master findMTerm $name] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set lanes [llength [get_ports disp_valid*]]
+set op_bits [expr {[llength [get_ports disp_op*]] / $lanes}]
+set west_edge [expr {[plan::column_left $core_x0 $slice_width 0] + 1.0}]
+set east_edge [expr {[plan::column_left $core_x0 $slice_width 3] + $slice_width - 1.0}]
+
+# Dispatch spreads over the whole north edge, bit by bit with the six lanes
+# of a bit side by side. Each slice's steering multiplexer for a bit reads
+# that bit of every lane, and the slices' write-bus pins run in bit order, so
+# a bit's lane registers and multiplexers stay together. Valid and ready sit
+# in the middle, over the centre channel.
+set lower_bits [expr {$op_bits / 2}]
+set names {}
+for {set bit 0} {$bit < $op_bits} {incr bit} {
+  if {$bit == $lower_bits} {
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      lappend names "disp_valid\[$lane\]" "disp_ready\[$lane\]"
+    }
+  }
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend names "disp_op\[[expr {$lane * $op_bits + $bit}]\]"
+  }
+}
+spread $names [free_tracks $west_edge $east_edge $track_xs $straps] $die_top
+
+# completion up the channel between the middle two columns
+set channel_west [expr {[plan::column_left $core_x0 $slice_width 1] + $slice_width + 0.5}]
+set channel_east [expr {[plan::column_left $core_x0 $slice_width 2] - 0.5}]
+set names {}
+set tag_bits [expr {[llength [get_ports cmpl_tag*]] / [llength [get_ports cmpl_valid*]]}]
+for {set lane 0} {$lane < [llength [get_ports cmpl_valid*]]} {incr lane} {
+  lappend names "cmpl_valid\[$lane\]"
+  for {set bit 0} {$bit < $tag_bits} {incr bit} {
+    lappend names "cmpl_tag\[[expr {$lane * $tag_bits + $bit}]\]"
+  }
+}
+spread $names [free_tracks $channel_west $channel_east $track_xs $straps] 0
+
+# Each column's issue ports lie straight below its slices' issue pins, the
+# north and the south slice's bits side by side, so that the M7 wires run
+# down across the south slice without a turn. Spread over the whole column,
+# they turned in the spine and along the south edge, which overflowed M2, M4
+# and M6 there.
+set master [[ord::get_db] findMaster viq_slice]
+set pin_xs [list [pin_x $master iss_valid]]
+for {set bit 0} {$bit < $op_bits} {incr bit} {
+  lappend pin_xs [pin_x $master "iss_op\[$bit\]"]
+}
+set pin_west [tcl::mathfunc::min {*}$pin_xs]
+set pin_east [tcl::mathfunc::max {*}$pin_xs]
+for {set column 0} {$column < 4} {incr column} {
+  set left [plan::column_left $core_x0 $slice_width $column]
+  set pair [list $column [expr {$column + 4}]]
+  set names [lmap slice $pair {format "issue_valid\[%d\]" $slice}]
+  for {set bit 0} {$bit < $op_bits} {incr bit} {
+    foreach slice $pair {
+      lappend names "issue_op\[[expr {$slice * $op_bits + $bit}]\]"
+    }
+  }
+  set west [expr {$left + $pin_west}]
+  set east [expr {$left + $pin_east}]
+  while {[llength [free_tracks $west $east $track_xs $straps]] < [llength $names]} {
+    set west [expr {$west - 0.5}]
+    set east [expr {$east + 0.5}]
+  }
+  spread $names [free_tracks $west $east $track_xs $straps] 0
 }
 
 # clock at the spine's height so that its trunk runs straight east

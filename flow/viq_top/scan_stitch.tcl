@@ -42,26 +42,6 @@ proc loop_order {flops} {
   return $order
 }
 
-# a chain must not end on a synchronizer's first stage, because the crossing
-# check fails a first stage that drives a port
-proc move_synchronizer_off_end {order} {
-  set last [expr {[llength $order] - 1}]
-  for {set i $last} {$i >= 0} {incr i -1} {
-    if {![string match *u_first [[lindex $order $i] getName]]} {
-      break
-    }
-  }
-  if {$i < 0} {
-    error "chain holds only synchronizer first stages"
-  }
-  if {$i != $last} {
-    set flop [lindex $order $i]
-    set order [lreplace $order $i $i]
-    lappend order $flop
-  }
-  return $order
-}
-
 # a net that feeds nothing loses its driver, and so on backwards
 proc remove_unloaded {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -126,6 +106,6 @@ set half [expr {[llength $points] / 2}]
 set lower [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
 set upper [lmap point [lrange $points $half end] {lindex $point 0}]
 
-stitch $block 16 [move_synchronizer_off_end [loop_order $upper]]
-stitch $block 17 [move_synchronizer_off_end [loop_order $lower]]
-stitch $block 18 [move_synchronizer_off_end [loop_order $register_flops]]
+stitch $block 16 [loop_order $upper]
+stitch $block 17 [loop_order $lower]
+stitch $block 18 [loop_order $register_flops]
