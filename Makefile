@@ -42,17 +42,24 @@ ci: ci-function ci-layout
 
 .PHONY: ci-function ci-function-top ci-function-slice ci-layout
 
-# every level from a clean build to GDS, the sign-off of the slice and then the
-# top, and the project's own scripts; each step runs even if an earlier one fails,
-# and the target fails if any did
+# every level from a clean build to GDS, the sign-off of the slice beside the
+# top's layout, then the top's, and the project's own scripts; each step runs
+# even if an earlier one fails, and the target fails if any did
 signoff:
 	@status=0; \
 	$(MAKE) slice-gds slice-views slice-eqcheck || status=1; \
-	$(MAKE) top-gds top-bumps top-picture || status=1; \
-	$(SIGNOFF) run signoff/viq_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -j 2 signoff-slice top-layout || status=1; \
 	$(SIGNOFF) run signoff/viq_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+signoff-slice:
+	$(SIGNOFF) run signoff/viq_slice.toml -j $(SIGNOFF_CORES)
+
+top-layout:
+	$(MAKE) top-gds top-bumps top-picture
+
+.PHONY: signoff-slice top-layout
 
 # the project's own checks on the sign-off runs of both levels
 SLICE_RUN = $(OUT)/viq_slice
