@@ -24,9 +24,22 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 12  viq_top    be390e3 sign-off, D (ECO)       +91     0      +6.0 (FF)      894      0     3,417     top_route.rst
 13  viq_slice  ce55d8c sign-off, PASS          +38.6   0      +11.3 (FF)     4        0     2,466     slice_signoff.rst
 14  viq_top    8d2a66c sign-off, PASS          +91.0   0      +6.0 (FF)      894      0     3,417     top_signoff.rst
+15  viq_top    d9718dc global route, pins      -10.1   -103   +11.5          944      \-    \-        route_overflow.rst
+16  viq_top    d9718dc global route, pad 2     -101.7  -3,340 +11.3          1,380    \-    \-        route_overflow.rst
+17  viq_top    d9718dc global route, pad 1     -33.3   -967   +11.4          708      \-    \-        route_overflow.rst
+18  viq_top    d9718dc global route, stacks    -21.3   -644   +11.7          215      \-    \-        route_overflow.rst
+19  viq_top    d9718dc global route, 18 + pad  -57.4   -2,044 +12.1          59       \-    \-        route_overflow.rst
+20  viq_top    d9718dc global route, 18 + aim  -16.7   -324   +10.6          141      \-    \-        route_overflow.rst
+21  viq_top    d9718dc global route, adopted   -17.5   -355   +10.5          28       \-    \-        route_overflow.rst
+22  viq_top    d9718dc global route, row halo  -45.5   -1,416 +10.8          107      \-    \-        route_overflow.rst
+23  viq_slice  d9718dc global route, stacks    0       0      +11.4          4        \-    \-        route_overflow.rst
+24  viq_slice  d9718dc global route, pin gap   0       0      +11.0          7        \-    \-        route_overflow.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
 
-Slack in parentheses is synthesis's own estimate of the layout, not a timing
+Runs 15 to 24 are global routes made from the working tree before their
+scripts were committed at d9718dc, each with the settings that its record
+names. Their WNS of 0 means no failing path, and their hold is the worst
+path of the flow's report. Slack in parentheses is synthesis's own estimate of the layout, not a timing
 report. Runs 9 to 12 were made from the working tree before their scripts were
 committed at be390e3; run 9 and 10 rest on the placed slice's views,
 so their figures are estimates. Sign-off rows are ``signoff run`` on the level
