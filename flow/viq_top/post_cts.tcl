@@ -104,6 +104,32 @@ source $::env(VIQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Every port keeps a buffer of its own, which sign-off asks for. Repair in
+# placement rebuilt some input buffers into the logic, and repair at the
+# global route hung gates on the ports' nets, so each port net is then left
+# as it is.
+set port_buffer BUFx2_ASAP7_75t_R
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set buffered [expr {[llength $iterms] == 1
+    && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  if {!$buffered && [$bterm getIoType] eq "INPUT"} {
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_input \
+      -location [list [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}] \
+        [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]]
+    incr added
+  }
+  set_dont_touch [$net getName]
+}
+puts "port buffers: $added added"
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
