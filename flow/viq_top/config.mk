@@ -42,6 +42,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_stacks.tcl
 
 # placement
 export PLACE_DENSITY = 0.32

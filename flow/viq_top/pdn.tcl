@@ -12,10 +12,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.48 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-# The stacks' landings on M3 to M6 sit on the routing tracks. Off them, the
+# The stacks' landings on M4 and M6 sit on the routing tracks. Off them, the
 # stacks under every M7 strap took more of the spine's horizontal tracks, and
-# all of the global router's overflow lay at the straps.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08} -ongrid {M3 M4 M5 M6}
+# all of the global router's overflow lay at the straps. On M3 and M5 they
+# stay where they are, since a shifted landing there bends the layer.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08} -ongrid {M4 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 # wider V8 pitch than pdngen's default, which the GDS check of the kit rejects
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
