@@ -62,7 +62,7 @@ top-slice-copy:
 # floorplan, slices, pins, scan flops and grid
 $(TOP_STAMPS)/floorplan: FORCE top-slice-copy | $(top_NETLIST)
 	$(call content_stamp,$(top_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(SLICE_COPY)/viq_slice.lef $(TOP_SLICE_TIMING) \
-	  $(addprefix flow/viq_top/,plan.tcl die_area.tcl pins.tcl macro_place.tcl pdn.tcl) flow/common/scan_swap.tcl,$(TOP_STAMP))
+	  $(addprefix flow/viq_top/,plan.tcl die_area.tcl pins.tcl macro_place.tcl pdn.tcl pdn_stacks.tcl) flow/common/scan_swap.tcl,$(TOP_STAMP))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_RESULTS)
