@@ -90,6 +90,39 @@ dict for {column mean} $means {
   }
   puts [format "tap %d: %d delay cells, mean %.1f ps against %.1f" $column $cells $mean $latest]
 }
+
+# Slice trim. The tree builder delays the slices' clock pins only where they
+# share a deep tree with the top's registers. Elsewhere they hung on the tap
+# 28 ps before the slices of column 0, and the flat boundary skew at the
+# slow corner reached 52 ps. Every slice's clock pin is brought to the latest.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set slice_pins [$inst getName] [get_pins [$inst getName]/clk]
+  }
+}
+set pin_arrivals [dict map {name pin} $slice_pins {mean_arrival [list $pin] slow}]
+set latest [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+dict for {name pin} $slice_pins {
+  set arrival [dict get $pin_arrivals $name]
+  set step 15.0
+  set cells 0
+  while {$latest - $arrival > $step / 2 && $cells < 6} {
+    # a micron from the pin, out into the spine
+    set outline [[$block findInst $name] getBBox]
+    set box [[[$block findInst $name] findITerm clk] getBBox]
+    set outward [expr {[$box yCenter] - [$outline yMin] < [$outline dy] / 2 ? -1.0 : 1.0}]
+    insert_buffer -buffer_cell $trim_cell -load_pins [list $pin] -buffer_name clk_trim_$name \
+      -location [list [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron + $outward}]]
+    incr cells
+    estimate_parasitics -placement
+    set later [mean_arrival [list $pin] slow]
+    set step [expr {max(5.0, $later - $arrival)}]
+    set arrival $later
+  }
+  puts [format "%s clock pin: %d delay cells, %.1f ps against %.1f" $name $cells $arrival $latest]
+}
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clk_trim* [$inst getName]]} {
