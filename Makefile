@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/top.mk
+include tools/handoff.mk
 
 # the own scripts read the platform from the environment
 export FLOW_HOME
@@ -17,6 +18,7 @@ help:
 	@echo "make bench     the testbench on the RTL, through the sign-off command (both levels)"
 	@echo "make ci        what CI runs: bench and mutants, slice flow to placement with its checks, early sign-off"
 	@echo "make signoff   every level from a clean build to GDS, then the full sign-off and the project's own scripts"
+	@echo "make handoff   hand-off views of both levels from the signed-off layouts, with a manifest, in build/handoff/views"
 
 # testbench and mutants on the RTL
 bench:
