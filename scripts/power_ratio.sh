@@ -20,6 +20,14 @@ else
               "$top_run/layout/final.v" "$top_run/parasitics/TT.spef"; do
     [ -s "$file" ] || { echo "missing $file"; exit 1; }
   done
+  # what the figures come from, taken before the runs, for the table
+  changed=$(git status --porcelain -- rtl tb model constraints scripts tools/sim_own.sh | awk '{ print $2 }' | tr '\n' ' ' | sed 's/ $//')
+  {
+    echo "Final netlists of the sign-off runs in \`\`$top_run\`\` (final.v sha256 $(sha256sum "$top_run/layout/final.v" | cut -c1-12))"
+    echo "and \`\`$slice_run\`\` (final.v sha256 $(sha256sum "$slice_run/layout/final.v" | cut -c1-12)), simulated and"
+    echo "analysed at the typical corner at commit $(git rev-parse --short HEAD)${changed:+ with changes in $changed}."
+    echo "Power in mW, with the ratio to the same figure at full load in parentheses."
+  } | sed 's/ *$//' > "$out/provenance.txt"
   set -- rtl/viq_pkg.sv "$top_run/layout/final.v" "$slice_run/layout/final.v" \
     model/viq_model.sv tb/viq_tb_pkg.sv tb/viq_tb.sv
 
@@ -58,7 +66,7 @@ else
   pids=""
   for run in $runs; do
     POWER_TOP_RUN=$top_run POWER_SLICE_RUN=$slice_run POWER_SAIF=$out/$run.saif \
-      POWER_REPORT=$out/$run.rpt POWER_WINDOW="$(cat "$out/$run.window")" \
+      POWER_REPORT=$out/$run.rpt POWER_WINDOW="$(cat "$out/$run.window")" POWER_PERIOD_NS=1.176 \
       sta -no_splash -no_init -threads 1 -exit scripts/power_ratio.tcl > "$out/$run.sta.log" 2>&1 &
     pids="$pids $!"
   done
@@ -120,6 +128,11 @@ for pair in "idle $idle_report" "partial $partial_report" "workload $workload_re
 done
 [ "$failed" -eq 0 ] || { echo "power ratios FAILED"; exit 1; }
 
+# the table of the three loads with their activity, from a run of the benches here
+if [ "$workload_report" = "$out/workload.rpt" ]; then
+  tclsh scripts/power_table.tcl "$out" "$out/power_table.rst" || failed=1
+fi
+
 awk '
   BEGIN { printf "%-9s %11s %10s %10s %12s  %s\n", "run", "total (mW)", "top (mW)", "slices (mW)", "largest slice", "window" }
   { total[$1] = $2; top[$1] = $3; slices[$1] = $4
@@ -134,5 +147,6 @@ awk '
     if (idle > 15) { print "idle power is over 15 % of full load"; bad = 1 }
     if (partial > 35) { print "partial-load power is over 35 % of full load"; bad = 1 }
     exit bad
-  }' "$out/levels.txt" || { echo "power ratios FAILED"; exit 1; }
+  }' "$out/levels.txt" || failed=1
+[ "$failed" -eq 0 ] || { echo "power ratios FAILED"; exit 1; }
 echo "power ratios passed"
