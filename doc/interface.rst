@@ -211,6 +211,12 @@ An op that fails the select parity or grant check never appears on
 once in 8 x ``ENTRIES`` cycles, so a lost wakeup or a stored tag fault is
 found within 9 x ``ENTRIES`` + ``WD_COUNT`` + 16 cycles.
 
+The lost-wakeup limit counts from the completion that set the source's bit.
+An entry whose source completed in cycle c and which is selectable in cycle
+c + 2 + ``WD_COUNT`` or earlier never raises a lost-wakeup error, even when
+it missed that wakeup and was woken by a later completion of the same tag.
+An entry that is still not selectable after that cycle may raise one.
+
 The first error after the error log was cleared is recorded in ``ERR_LOG``;
 later errors increment ``ERR_COUNT``. Every error also raises a flush, unless
 a flush is already under way, in which case it is only counted. The flush runs
@@ -290,7 +296,10 @@ kind fault
 0    none
 ==== ==============================================================================================
 
-A kind that never finds its occasion stays pending; a flush drops it.
+A kind that never finds its occasion stays pending; a flush drops it. A
+write that names a slice with a kind still pending replaces that kind. The
+hardware clears ``INJECT`` in the cycle after the write, so no later write can
+meet that clear.
 
 
 Requests that meet
@@ -318,6 +327,10 @@ two errors in one cycle                                   the lower kind is logg
                                                           the other is counted
 ========================================================= ===========================================================
 
+When the write to ``ERR_LOG`` meets several errors in one cycle, the log is
+cleared first. The first of those errors, ranked as for two errors in one
+cycle, is logged and ``ERR_COUNT`` counts the others.
+
 
 Resets
 ------
@@ -340,6 +353,12 @@ While ``rst_n`` is low and for one cycle after its release is synchronized,
 ``disp_ready``, ``issue_valid`` and ``flush_req`` are low, and
 ``cmpl_valid`` and ``flush_ack`` are ignored. The first dispatch can transfer
 in the fourth cycle after ``rst_n`` rises.
+
+The ``reg_clk`` side leaves reset on the second rising edge of ``reg_clk``
+after ``reg_rst_n`` rises and takes a request from the third. An access is
+acknowledged at the earliest on the third rising edge after the one that took
+its request, so ``reg_ack`` rises no earlier than the sixth rising edge
+after ``reg_rst_n`` rises.
 
 A reset of one domain alone:
 

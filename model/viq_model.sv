@@ -24,6 +24,7 @@ package viq_model_pkg;
   localparam int RESUME_LIMIT = 12;
   localparam int REG_ACK_LIMIT = 12;
   localparam int REG_RELEASE_LIMIT = 8;
+  localparam int REG_FIRST_ACK_EDGE = 6;
   localparam int RECENT_ISSUE = 3;
   localparam int STATUS_SETTLE = 4;
   localparam int LOG_SETTLE = 8;
@@ -103,6 +104,8 @@ package viq_model_pkg;
     bit ready_at_dispatch[2];
     viq_op producer[2];
     longint wake[2];
+    bit wake_may_drop;
+    longint second_wake[2];
     int slice;
     longint issued;
     bit forbidden;
@@ -116,10 +119,12 @@ package viq_model_pkg;
       this.slice = -1;
       this.issued = -1;
       this.forbidden = 0;
+      this.wake_may_drop = 0;
       for (int j = 0; j < 2; j++) begin
         ready_at_dispatch[j] = 1;
         producer[j] = null;
         wake[j] = -1;
+        second_wake[j] = -1;
       end
     endfunction
 
@@ -154,8 +159,10 @@ package viq_model_pkg;
     int entry;
     int rob;
     int rob_set[$];
+    longint cycle;
 
     function new(int kind, int slice, int entry, int rob);
+      this.cycle = -1;
       this.kind = kind;
       this.slice = slice;
       this.entry = entry;
@@ -170,6 +177,7 @@ package viq_model_pkg;
     int rob_set[$];
     longint earliest;
     longint latest;
+    bit optional;
     string what;
   endclass
 
@@ -296,6 +304,7 @@ package viq_model_pkg;
     longint reg_sample_count;
     longint req_fall_sample;
     int reg_reset_samples;
+    int reg_release_samples;
     bit reg_seen_reset;
     longint accesses;
     longint clk_reset_release_sample;
@@ -319,6 +328,7 @@ package viq_model_pkg;
       release_cycle = -1000;
       reg_sample_count = 0;
       reg_reset_samples = 0;
+      reg_release_samples = 0;
       reg_seen_reset = 0;
       req_previous = 0;
       ack_previous = 0;
@@ -444,7 +454,21 @@ package viq_model_pkg;
       fault.earliest = earliest;
       fault.latest = latest;
       fault.what = what;
+      fault.optional = 0;
       faults.push_back(fault);
+    endfunction
+
+    // an error that the specification allows but does not require
+    function void allow_fault(int kind, int slice, int rob_set[$], longint earliest, longint latest, string what);
+      expect_fault(kind, slice, rob_set, earliest, latest, what);
+      faults[$].optional = 1;
+    endfunction
+
+    // the op's first wakeup may be dropped by a planted fault; the next completion of the tag then wakes it
+    function void wake_may_drop(logic [OP_BITS-1:0] word);
+      foreach (pending[i])
+        if (pending[i].word === word)
+          pending[i].wake_may_drop = 1;
     endfunction
 
     // errors the design counts while a flush is held, at least this many
@@ -484,6 +508,7 @@ package viq_model_pkg;
       end
 
       foreach (sorted[i]) begin
+        sorted[i].cycle = now;
         if (access_open && !access_acked && access_write && access_addr == ADDR_ERR_LOG)
           window_errors.push_back(sorted[i]);
         foreach (log_options[k])
@@ -603,12 +628,16 @@ package viq_model_pkg;
       latest = earliest;
       for (int j = 0; j < 2; j++) begin
         longint by_completion;
+        longint by_second;
         longint fast_early;
         longint fast_late;
         viq_op producer;
         if (!op.src_valid(j) || op.ready_at_dispatch[j])
           continue;
         by_completion = op.wake[j] >= 0 ? op.wake[j] + WAKE_AFTER_COMPLETION : NEVER;
+        by_second = by_completion;
+        if (op.wake_may_drop)
+          by_second = op.second_wake[j] >= 0 ? op.second_wake[j] + WAKE_AFTER_COMPLETION : NEVER;
         fast_early = NEVER;
         fast_late = NEVER;
         producer = op.producer[j];
@@ -625,7 +654,7 @@ package viq_model_pkg;
           end
         end
         earliest = max2(earliest, min2(by_completion, fast_early));
-        latest = max2(latest, min2(by_completion, fast_late));
+        latest = max2(latest, min2(by_second, fast_late));
       end
     endfunction
 
@@ -707,8 +736,12 @@ package viq_model_pkg;
           foreach (pending[k])
             for (int j = 0; j < 2; j++)
               if (pending[k].transfer < now && pending[k].src_valid(j) && !pending[k].ready_at_dispatch[j] &&
-                  pending[k].wake[j] < 0 && pending[k].src_tag(j) == good_tags[i])
-                pending[k].wake[j] = now;
+                  pending[k].src_tag(j) == good_tags[i]) begin
+                if (pending[k].wake[j] < 0)
+                  pending[k].wake[j] = now;
+                else if (pending[k].wake_may_drop && pending[k].second_wake[j] < 0 && pending[k].wake[j] < now)
+                  pending[k].second_wake[j] = now;
+              end
       end
 
       record_errors();
@@ -979,7 +1012,8 @@ package viq_model_pkg;
     function void fault_deadlines();
       for (int i = faults.size() - 1; i >= 0; i--)
         if (now > faults[i].latest) begin
-          fail($sformatf("no flush for %s by cycle %0d", faults[i].what, faults[i].latest));
+          if (!faults[i].optional)
+            fail($sformatf("no flush for %s by cycle %0d", faults[i].what, faults[i].latest));
           faults.delete(i);
         end
     endfunction
@@ -1050,6 +1084,7 @@ package viq_model_pkg;
 
       if (view.reg_rst_n !== 1'b1) begin
         reg_reset_samples++;
+        reg_release_samples = 0;
         reg_seen_reset = 1;
         if (reg_reset_samples >= 2)
           check(view.reg_ack === 1'b0, "reg_ack is not low while reg_rst_n is low");
@@ -1068,6 +1103,15 @@ package viq_model_pkg;
         return;
 
       check(!$isunknown(view.reg_ack), "reg_ack is unknown");
+
+      // The k-th sample after the release follows the k-th or the (k-1)-th
+      // rising edge, so an acknowledge seen before the sixth sample came early.
+      if (reg_release_samples < REG_FIRST_ACK_EDGE)
+        reg_release_samples++;
+      if (reg_release_samples < REG_FIRST_ACK_EDGE)
+        check(view.reg_ack !== 1'b1,
+              $sformatf("reg_ack is high in reg_clk cycle %0d after reg_rst_n rose, it can rise only on rising edge %0d",
+                        reg_release_samples, REG_FIRST_ACK_EDGE));
 
       if (view.reg_req === 1'b1 && !req_previous) begin
         check(view.reg_ack !== 1'b1 || ack_previous, "reg_ack rose together with reg_req");
@@ -1200,11 +1244,15 @@ package viq_model_pkg;
             count_slack = 0;
           log_changed = now;
 
-          // errors that met the write: it may have cleared the log before or after each
+          // errors that met the write: it cleared the log before or after the errors
+          // of each cycle, never between two errors of one cycle
           log_options.delete();
           if (window_errors.size() > 0)
             for (int first = 0; first <= window_errors.size(); first++) begin
-              viq_log option = new();
+              viq_log option;
+              if (first > 0 && first < window_errors.size() && window_errors[first].cycle == window_errors[first - 1].cycle)
+                continue;
+              option = new();
               for (int k = first; k < window_errors.size(); k++)
                 option.add(window_errors[k]);
               log_options.push_back(option);

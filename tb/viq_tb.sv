@@ -9,7 +9,7 @@ module viq_tb;
   localparam real REG_PERIOD_NS = 10.0;
   localparam int RST_CYCLES = 8;
   localparam int REG_RST_CYCLES = 4;
-  localparam longint CYCLE_LIMIT = 20000;
+  localparam longint CYCLE_LIMIT = 40000;
 
   // design ports
   logic clk;
@@ -106,6 +106,11 @@ module viq_tb;
 
   // reset-window knobs
   int reset_cmpl_percent;
+
+  // completions on pipes with nothing in flight, every cycle
+  logic [SLICES-1:0] flood_pipes;
+  bit flood_bad_parity;
+  longint flood_sent;
 
   // statistics
   longint accepted_count;
@@ -289,6 +294,12 @@ module viq_tb;
 
     // execution: completions of this cycle, then what issued in it
     exec.drive(cycle, next_cmpl_valid, next_cmpl_tag);
+    for (int p = 0; p < SLICES; p++)
+      if (flood_pipes[p] && !next_cmpl_valid[p]) begin
+        next_cmpl_valid[p] = 1;
+        next_cmpl_tag[p*9 +: 9] = tag_field(8'd250) ^ {flood_bad_parity, 8'd0};
+        flood_sent++;
+      end
     if (cycle < release_seen + RESET_IGNORE)
       for (int p = 0; p < SLICES; p++)
         if (!next_cmpl_valid[p] && chance(reset_cmpl_percent)) begin
@@ -839,9 +850,12 @@ module viq_tb;
     end
   endtask
 
-  // The slice writes into free entries, so entries that empty early are
-  // refilled with younger ops. Each round fills the slice, lets one set of
-  // ops go, refills their entries and then wakes every op in one cycle.
+  // Each round fills the slice, lets one set of ops go, refills the entries
+  // they freed and then wakes every op in one cycle. The slice is full, so the
+  // younger ops can only go where the leaving ops were, whichever entries the
+  // slice chose for them. Rounds 5 to 8 let go the complement of rounds 1 to
+  // 4, so whatever order the entries have, one round of each pair puts
+  // younger ops ahead of older ones in that order.
   task automatic order_round(int slice, int round);
     viq_bench_op first;
     viq_bench_op holder;
@@ -865,13 +879,15 @@ module viq_tb;
     leaving.push_back(holder);
     for (int e = 1; e < ENTRIES; e++) begin
       bit leave;
-      case (round)
+      case (round >= 5 ? round - 4 : round)
         0: leave = 0;
         1: leave = e <= ENTRIES / 2 - 3 || e == ENTRIES - 1;
         2: leave = e < ENTRIES * 2 / 3;
         3: leave = e % 2 == 0;
         default: leave = e >= ENTRIES / 2 - 3 && e < ENTRIES - 6;
       endcase
+      if (round >= 5)
+        leave = !leave;
       last_fill = directed(e % 3 == 0, 0, leave ? tag_leave : tag_stay, e % 4 == 1 ? 193 : -1, -1);
       enqueue(last_fill);
       if (leave)
@@ -1003,9 +1019,9 @@ module viq_tb;
     expect_equal(consumer.issued, producer.issued + 20 + 3, "issue after two completions of one tag");
     drain();
 
-    note("one slice: ops woken together issue oldest first, with old ops in high entries");
+    note("one slice: ops woken together issue oldest first, after refills in complementary sets of entries");
     set_enables(8'h08);
-    for (int round = 0; round < 5; round++)
+    for (int round = 0; round < 9; round++)
       order_round(3, round);
     drain();
     set_enables(8'hFF);
@@ -1078,6 +1094,59 @@ module viq_tb;
     queue.push_front(op);
   endtask
 
+  // One op misses the wakeup of its source and is woken by a second
+  // completion of the tag delta cycles later. Up to WD_COUNT cycles no error
+  // may follow. Beyond that a lost-wakeup error may follow or not, and the
+  // bench takes either, but then it must be exactly that error.
+  task automatic repaired_wakeup(int slice, int wd, int delta);
+    viq_bench_op first;
+    viq_bench_op second;
+    viq_bench_op consumer;
+    longint base;
+    longint woken;
+    longint rewoken;
+    int mark;
+    int robs[$];
+
+    directed_mode();
+    reg_write_word(ADDR_INJECT, slice << 4 | 2);
+    base = cycle;
+    woken = base + 30;
+    rewoken = woken + delta;
+    first = directed(0, 0, -1, -1, 205);
+    first.due_at = woken;
+    second = directed(0, 0, -1, -1, 205);
+    second.due_at = rewoken;
+    consumer = directed(1, 0, 205, -1, -1);
+    enqueue(first);
+    enqueue(second);
+    enqueue(consumer);
+    wait_accepted(consumer);
+    model.wake_may_drop(consumer.word());
+    mark = model.flushes;
+    robs = '{consumer.rob};
+    if (delta > wd)
+      model.allow_fault(KIND_LOST_WAKEUP, slice, robs, woken + 2 + wd + 1 + FLUSH_MIN, rewoken + 1 + FLUSH_MAX,
+                        $sformatf("lost wakeup repaired after %0d cycles", delta));
+    wait_cycles(int'(rewoken + 1 + FLUSH_MAX + 4 - cycle));
+
+    if (model.flushes > mark) begin
+      if (delta <= wd)
+        bench_fail($sformatf("a flush followed a wakeup repaired after %0d cycles, WD_COUNT is %0d", delta, wd));
+      wait_flush_done(200, mark);
+      check_log(KIND_LOST_WAKEUP, slice, consumer.rob, 0);
+      clear_log();
+      if (consumer.issued >= 0 && consumer.issued != rewoken + 3)
+        bench_fail($sformatf("rob %0d issued in cycle %0d, expected %0d or not before the flush", consumer.rob, consumer.issued, rewoken + 3));
+      note($sformatf("repaired after %0d cycles with WD_COUNT %0d: lost-wakeup error", delta, wd));
+    end else begin
+      expect_equal(consumer.issued, rewoken + 3, "issue cycle of an op woken by the second completion");
+      read_expect(ADDR_ERR_LOG, 0);
+      note($sformatf("repaired after %0d cycles with WD_COUNT %0d: no error", delta, wd));
+    end
+    drain();
+  endtask
+
   task automatic test_errors();
     viq_bench_op bad;
     viq_bench_op producer;
@@ -1091,6 +1160,7 @@ module viq_tb;
     int pipe;
     int wd;
     logic [7:0] rob_row;
+    int repair_delays[$] = '{7, 8, 9, 10, 12, 16, 24, 32, 38};
 
     note("dispatch parity, in a source field and in an unused destination field");
     traffic(6, 100, 50, 30, 70, 60, 2, 8, 0);
@@ -1176,6 +1246,36 @@ module viq_tb;
     done = producer.issued + 10;
     robs = '{consumer.rob};
     model.expect_fault(KIND_LOST_WAKEUP, slice, robs, done + 8 + 2, done + SCRUB_PERIOD + 8 + 8 + 8, "lost wakeup");
+    wait_flush_done(600);
+    check_log(KIND_LOST_WAKEUP, slice, consumer.rob, 0);
+    clear_log();
+    drain();
+
+    note("lost wakeup repaired by a second completion, at WD_COUNT and just beyond");
+    set_enables(8'h04);
+    foreach (repair_delays[i])
+      repaired_wakeup(2, 8, repair_delays[i]);
+    reg_write_word(ADDR_WD_COUNT, 20);
+    repaired_wakeup(2, 20, 20);
+    repaired_wakeup(2, 20, 23);
+    reg_write_word(ADDR_WD_COUNT, 8);
+
+    note("a second INJECT for a slice replaces the one still pending there");
+    slice = 4;
+    set_enables(8'h1 << slice);
+    reg_write_word(ADDR_INJECT, slice << 4 | 1);
+    reg_write_word(ADDR_INJECT, slice << 4 | 2);
+    read_expect(ADDR_INJECT, 0);
+    producer = directed(0, 10, -1, -1, 206);
+    consumer = directed(1, 0, 206, -1, -1);
+    enqueue(producer);
+    enqueue(consumer);
+    wait_issued(producer);
+    model.forbid(consumer.word());
+    done = producer.issued + 10;
+    robs = '{consumer.rob};
+    model.expect_fault(KIND_LOST_WAKEUP, slice, robs, done + 8 + 2, done + 1 + 9 * ENTRIES + 8 + 16 + FLUSH_MAX,
+                       "lost wakeup planted over a select parity fault");
     wait_flush_done(600);
     check_log(KIND_LOST_WAKEUP, slice, consumer.rob, 0);
     clear_log();
@@ -1514,6 +1614,86 @@ module viq_tb;
     drain();
   endtask
 
+  // Every entry of the tested slices misses the wakeup of its one waiting
+  // source, and a second completion of the tag wakes them all exactly
+  // WD_COUNT cycles later, so no lost-wakeup error may be raised. The chain
+  // that times the second completion waits in the host slice, which takes
+  // no fault. The root gates are held open so that a watchdog left running
+  // keeps counting after the slices have drained.
+  task automatic repaired_round(int host, logic [7:0] tested);
+    localparam int LINKS = 7;
+    localparam int LINK_LATENCY = 58;
+    localparam int WD = 255;
+    localparam int TAG = 196;
+    viq_bench_op chain[$];
+    viq_bench_op first;
+    viq_bench_op ops[$];
+    int per_pipe[SLICES];
+    int room;
+    longint woken;
+    longint rewoken;
+
+    directed_mode();
+    reg_write_word(ADDR_WD_COUNT, WD);
+    reg_write_word(ADDR_GATE_FORCE, 32'hFF);
+    for (int s = 0; s < SLICES; s++)
+      if (tested[s])
+        reg_write_word(ADDR_INJECT, s << 4 | 2);
+
+    set_enables(8'h1 << host);
+    for (int k = 0; k < LINKS; k++) begin
+      chain.push_back(directed(0, LINK_LATENCY, k == 0 ? -1 : TAG + k, -1, k == LINKS - 1 ? TAG : TAG + k + 1));
+      enqueue(chain[k]);
+    end
+    wait_accepted(chain[LINKS - 1]);
+    set_enables(8'hFF);
+    wait_issued(chain[1]);
+
+    // exactly as many consumers as free entries, so that none is written later
+    room = SLICES * ENTRIES;
+    foreach (chain[k])
+      if (chain[k].issued < 0)
+        room--;
+    first = directed(0, 60, -1, -1, TAG);
+    enqueue(first);
+    for (int k = 0; k < room; k++) begin
+      bit second = k % 2;
+      ops.push_back(directed(k % 4 == 0, 0, second ? (k % 3 == 0 ? 193 : -1) : TAG, second ? TAG : -1, -1));
+      enqueue(ops[k]);
+    end
+    wait_issued(first);
+    woken = first.issued + 60;
+    rewoken = woken + WD;
+    chain[LINKS - 1].due_at = rewoken;
+    wait_accepted(ops[room - 1]);
+    foreach (ops[k])
+      model.wake_may_drop(ops[k].word());
+    if (ops[room - 1].accepted + SELECT_AFTER_TRANSFER > woken)
+      bench_fail($sformatf("the last consumer was accepted in cycle %0d, after the first wakeup in %0d", ops[room - 1].accepted, woken));
+
+    wait_all_issued(ops, 600);
+    wait_cycles(int'(rewoken + 9 * ENTRIES + 32 - cycle));
+    foreach (per_pipe[s])
+      per_pipe[s] = 0;
+    foreach (ops[k]) begin
+      if (ops[k].pipe < 0)
+        continue;
+      per_pipe[ops[k].pipe]++;
+      if (tested[ops[k].pipe] && ops[k].issued < rewoken + 3)
+        bench_fail($sformatf("rob %0d issued from slice %0d in cycle %0d, before the second completion of its tag in %0d woke it",
+                             ops[k].rob, ops[k].pipe, ops[k].issued, rewoken));
+      if (!tested[ops[k].pipe] && ops[k].issued >= rewoken)
+        bench_fail($sformatf("rob %0d in slice %0d, which took no fault, issued in cycle %0d, after the second completion",
+                             ops[k].rob, ops[k].pipe, ops[k].issued));
+    end
+    for (int s = 0; s < SLICES; s++)
+      if (tested[s] && per_pipe[s] != ENTRIES)
+        bench_fail($sformatf("slice %0d held %0d consumers, not one in each of its %0d entries", s, per_pipe[s], ENTRIES));
+    note($sformatf("host %0d: %0d consumers repaired %0d cycles after the dropped wakeup in cycle %0d", host, room, WD, woken));
+    reg_write_word(ADDR_GATE_FORCE, 0);
+    reg_write_word(ADDR_WD_COUNT, 32);
+  endtask
+
   task automatic test_wakeups();
     note("stale wakeup tags on every lane");
     storm_round(8'hC3, 0, 1, 0);
@@ -1525,6 +1705,10 @@ module viq_tb;
     storm_round(8'h5A, 1, 0, 1);
     note("stale and near-miss together");
     storm_round(8'h96, 1, 1, 0);
+
+    note("a dropped wakeup in every entry, repaired exactly WD_COUNT cycles later");
+    repaired_round(0, 8'hFE);
+    repaired_round(1, 8'h01);
   endtask
 
   // flushes with traffic in every stage and every flush_ack offset
@@ -1570,6 +1754,9 @@ module viq_tb;
 
   task automatic test_registers();
     logic [31:0] data;
+    logic [31:0] count;
+    int cleared;
+    int logged;
     logic [7:0] mask;
     viq_bench_op producer;
     viq_bench_op consumer;
@@ -1646,25 +1833,64 @@ module viq_tb;
     read_expect(ADDR_ERR_LOG, 0);
     read_expect(ADDR_ERR_COUNT, 0);
 
-    note("ERR_LOG cleared while errors arrive");
+    // The log holds a count error when the write starts, and a completion
+    // with bad parity on an idle pipe brings two errors in one cycle. The
+    // write clears the log before or after that cycle, never between its
+    // two errors, and never keeps the old record.
+    note("ERR_LOG cleared while two errors of one cycle arrive");
     directed_mode();
-    for (int offset = 0; offset < 12; offset++) begin
-      reg_read(ADDR_ERR_LOG, data);
-      if (data == 0) begin
-        exec.stray(4, tag_field(8'd247));
-        wait_flush_done();
-      end
-      reg_start(1, ADDR_ERR_LOG, 0);
+    cleared = 0;
+    logged = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      reg_write_word(ADDR_ERR_LOG, 0);
+      exec.stray(4, tag_field(8'd247));
+      wait_flush_done();
+      reg_start(1, ADDR_ERR_LOG, $urandom);
       wait (host_state == HOST_WAIT_ACK);
       wait_cycles(offset);
-      exec.stray(offset % SLICES, tag_field(8'd248));
+      exec.stray(offset % SLICES, tag_field(8'd248) ^ 9'h100);
       reg_finish(data);
       wait_flush_done();
       reg_read(ADDR_ERR_LOG, data);
-      if (data != 0 && data != 32'hB)
-        bench_fail($sformatf("ERR_LOG is %h after a clear that met a count error", data));
-      read_expect(ADDR_ERR_COUNT, 0);
+      reg_read(ADDR_ERR_COUNT, count);
+      if (data == 0 && count == 0)
+        cleared++;
+      else if (data == 32'h5 && count == 1)
+        logged++;
+      else
+        bench_fail($sformatf("ERR_LOG %h and ERR_COUNT %0d after a clear that met two errors of one cycle", data, count));
     end
+    $display("ERR_LOG clear against two errors: %0d cleared, %0d logged", cleared, logged);
+    if (cleared == 0 || logged == 0)
+      bench_fail("the errors did not cross the ERR_LOG write in the sweep");
+    clear_log();
+
+    note("ERR_COUNT counts to 0xFFFF and stays there");
+    directed_mode();
+    ack_at = cycle + CYCLE_LIMIT;
+    flood_sent = 0;
+    flood_bad_parity = 1;
+    flood_pipes = '1;
+    wait_cycles(600);
+    flood_pipes = '0;
+    wait_cycles(LOG_SETTLE + 4);
+    read_expect(ADDR_ERR_LOG, {28'd0, 3'(KIND_COMPLETION_PARITY), 1'b1});
+    read_expect(ADDR_ERR_COUNT, 32'(2 * flood_sent - 1));
+    flood_pipes = '1;
+    while (2 * flood_sent - 1 < 32'hFFFF + 32)
+      @(stepped);
+    flood_pipes = '0;
+    wait_cycles(LOG_SETTLE + 4);
+    read_expect(ADDR_ERR_COUNT, 32'hFFFF);
+    flood_pipes = '1;
+    wait_cycles(40);
+    flood_pipes = '0;
+    wait_cycles(LOG_SETTLE + 4);
+    read_expect(ADDR_ERR_COUNT, 32'hFFFF);
+    read_expect(ADDR_ERR_LOG, {28'd0, 3'(KIND_COMPLETION_PARITY), 1'b1});
+    $display("ERR_COUNT after %0d errors: saturated", 2 * flood_sent);
+    ack_at = cycle + 1;
+    wait_flush_done();
     clear_log();
 
     note("INJECT clears itself once the slice has it; a flush drops it in the slice");
@@ -1876,6 +2102,9 @@ module viq_tb;
     flush_taken = 0;
     ack_hold_left = 0;
     reset_cmpl_percent = 0;
+    flood_pipes = '0;
+    flood_bad_parity = 0;
+    flood_sent = 0;
     host_state = HOST_IDLE;
     host_cmd_valid = 0;
     host_done = 0;

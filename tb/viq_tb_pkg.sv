@@ -25,6 +25,7 @@ package viq_tb_pkg;
     logic [7:0] dst_tag;
     bit single_cycle;
     int latency;
+    longint due_at;
     longint offer_at;
     bit bad_field[3];
     bit lose_completion;
@@ -48,6 +49,7 @@ package viq_tb_pkg;
       dst_tag = 8'($urandom);
       single_cycle = 0;
       latency = 0;
+      due_at = -1;
       offer_at = 0;
       for (int f = 0; f < 3; f++)
         bad_field[f] = 0;
@@ -295,6 +297,12 @@ package viq_tb_pkg;
       end else begin
         viq_job job = new();
         latency = (op != null && op.latency >= 2) ? op.latency : $urandom_range(8, 2);
+        // a completion set for a given cycle must still keep the contract
+        if (op != null && op.due_at >= 0) begin
+          latency = int'(op.due_at - cycle);
+          if (latency < 2 || latency > MAX_LATENCY)
+            breaches++;
+        end
         job.due = cycle + latency;
         job.deadline = cycle + MAX_LATENCY;
         job.field = field;
