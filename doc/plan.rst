@@ -124,6 +124,31 @@ active bit (the enable register, or ``wr_valid``) at the spine edge, so that
 the tag-match array of an empty slice does not switch.
 
 
+Size
+----
+
+The plan's estimates were about 20,000 cells a slice, 13,000 for the top's
+own logic and 173,000 in all. ``ENTRIES`` is 26, the largest that the
+specification allows, because every smaller value lies further below the
+slice's estimate. The routed layouts of the clean-checkout run (Vilaine-IQ
+runs, run 26) count standard cells without taps, fill and decoupling cells.
+
+=============== ============ ================== ========== ================
+level           synthesis    placed and routed  estimate   routed/estimate
+=============== ============ ================== ========== ================
+``viq_slice``   13,772       16,406             20,000     82%
+``viq_top``     14,704       29,020             13,000     223%
+eight slices    110,176      131,248            160,000    82%
+whole block     124,880      160,268            173,000    93%
+=============== ============ ================== ========== ================
+
+The top's layout holds about twice its synthesized count because its wires
+are long: placement buffers every wire along the 320 um spine and across the
+slices for slew and capacitance (8,647 buffers named by that repair), and
+hold repair adds 3,802 more. The slice grows by a fifth with its clock tree,
+timing repair and hold buffers.
+
+
 Floorplan
 ---------
 
@@ -155,9 +180,9 @@ top straps                       M7 5.4 um, M8/M9 8 um    M7 pairs over the slic
 
 The north row (``u_slice0`` to ``u_slice3``) is placed R0 and the south row
 (``u_slice4`` to ``u_slice7``) MX, so both rows face the spine. ``disp_*``
-enters on M7 on the north edge above the middle columns, ``issue_*`` leaves
-on M7 on the south edge under each column, ``cmpl_*`` enters at the centre of
-the south edge, and the register port, flush, clocks, resets and scan are on
+enters on M7 over the whole north edge in bit order, ``issue_*`` leaves on
+M7 on the south edge straight below each column's slice issue pins,
+``cmpl_*`` enters in the channel between the middle columns, and the register port, flush, clocks, resets and scan are on
 the west edge.
 
 

@@ -1,4 +1,4 @@
-# picture of a top layout; IMAGE_LEFS, IMAGE_DEF and IMAGE_PNG from the environment
+# picture of a top layout; IMAGE_LEFS, IMAGE_DEF, IMAGE_PNG and IMAGE_WIDTH from the environment
 foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
@@ -11,5 +11,5 @@ gui::show {
     gui::set_display_controls "Layers/$layer" visible false
   }
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -width 1600 $::env(IMAGE_PNG)
+  save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}] $::env(IMAGE_PNG)
 } false
