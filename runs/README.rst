@@ -34,6 +34,10 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 22  viq_top    d9718dc global route, row halo  -45.5   -1,416 +10.8          107      \-    \-        route_overflow.rst
 23  viq_slice  d9718dc global route, stacks    0       0      +11.4          4        \-    \-        route_overflow.rst
 24  viq_slice  d9718dc global route, pin gap   0       0      +11.0          7        \-    \-        route_overflow.rst
+25  viq_slice  25e1e58 clean checkout, FAIL    +34.3   0      +11.2 (FF)     4        0     2,501     clean_checkout.rst
+25  viq_top    25e1e58 clean checkout, FAIL    +54.6   0      +4.2           54       0     3,625     clean_checkout.rst
+26  viq_slice  03fdb55 clean checkout, PASS    +34.3   0      +11.2 (FF)     4        0     2,501     clean_checkout.rst
+26  viq_top    03fdb55 clean checkout, PASS    +47.0   0      +2.1 (SS)      39       0     3,660     clean_checkout.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
 
 Runs 15 to 24 are global routes made from the working tree before their

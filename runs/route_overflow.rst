@@ -84,6 +84,12 @@ detailed routing: the top keeps 28 tracks (run 21) and the slice 4 (run 23),
 each edge with free tracks. The clean-checkout runs that follow give the
 figures of the committed flow.
 
-The scan_mode tree lost its repair buffers once the flow's functional
-constraints held ``scan_mode`` at 0 (9 buffers in run 14's final layout, 2
-in run 21 at global route).
+Flow constraints
+----------------
+
+The flow's functional constraints now hold ``scan_mode`` at 0, as the
+sign-off ones do, so its static paths into the ``reg_clk`` domain no longer
+meet the 1,176 ps bound between the clocks. The buffers on the ``scan_mode``
+net fell from 9 in run 14's final layout to 2 in run 21 at global route and
+3 in run 26's final layout. ``scan_en`` stays free in the flow, so that the
+shift paths still get hold repair.
