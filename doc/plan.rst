@@ -270,3 +270,56 @@ pipeline gates see no valid, so what remains is the top's ungated
 registers, its clock tree up to the gates, and leakage. At partial load the six
 empty slices are gated and their tag-match arrays are isolated from the
 wakeup broadcast.
+
+The table below is written by ``scripts/power_ratio.sh`` from the final
+netlists of run 26 (Vilaine-IQ runs, run 26, commit e660f31), simulated with
+each bench run's activity and analysed at the typical corner, in mW with the
+ratio to full load in parentheses. Ops written into the slices stand for
+dispatched ops, since each dispatched op is written into exactly one slice
+two cycles after its transfer. The dispatch register's root gate
+(``u_d0_gate``) stays open at idle, because its enable holds
+``disp_ready[0]``, so the top's clock power at idle is 41% of its full-load
+figure. Idle is 5.98% and partial load 28.91% of full load.
+
+================================== ====================== ========================= ==========================
+item                               idle                   partial                   full load
+================================== ====================== ========================= ==========================
+bench run                          ``+test=idle``, seed 1 ``+test=partial``, seed 1 ``+test=workload``, seed 1
+window (ns)                        112.308 to 817.908     261.660 to 1084.860       259.308 to 1729.308
+cycles in the window               600                    700                       1250
+ops written into slices per cycle  0.000                  2.000                     6.000
+ops issued per cycle               0.000                  2.000                     6.000
+slices that received ops           none                   2, 5                      0, 1, 2, 3, 4, 5, 6, 7
+root gate enable, ``u_slice0``     0.0%                   0.0%                      100.0%
+root gate enable, ``u_slice1``     0.0%                   0.0%                      100.0%
+root gate enable, ``u_slice2``     0.0%                   100.0%                    100.0%
+root gate enable, ``u_slice3``     0.0%                   0.0%                      100.0%
+root gate enable, ``u_slice4``     0.0%                   0.0%                      100.0%
+root gate enable, ``u_slice5``     0.0%                   100.0%                    100.0%
+root gate enable, ``u_slice6``     0.0%                   0.0%                      100.0%
+root gate enable, ``u_slice7``     0.0%                   0.0%                      100.0%
+root gate enable, ``u_d0_gate``    100.0%                 100.0%                    100.0%
+root gate enable, ``u_write_gate`` 0.0%                   100.0%                    100.0%
+root gate enable, ``u_board_gate`` 0.0%                   100.0%                    100.0%
+register toggles per cycle, top    0.77%                  4.16%                     15.04%
+register toggles per cycle, slices 0.00%                  0.40%                     1.39%
+top, clock (mW)                    0.980 (40.7%)          1.661 (69.0%)             2.407
+top, sequential (mW)               0.674 (27.4%)          1.393 (56.6%)             2.461
+top, combinational (mW)            0.375 (4.4%)           2.641 (31.2%)             8.467
+top, leakage (mW)                  0.073 (138.1%)         0.067 (125.9%)            0.053
+top, total (mW)                    2.102 (15.7%)          5.762 (43.0%)             13.389
+slices, clock (mW)                 0.222 (3.1%)           2.006 (27.7%)             7.243
+slices, sequential (mW)            0.008 (0.1%)           1.927 (26.9%)             7.157
+slices, combinational (mW)         0.000 (0.0%)           2.185 (16.0%)             13.694
+slices, leakage (mW)               0.155 (106.4%)         0.154 (105.8%)            0.146
+slices, total (mW)                 0.386 (1.4%)           6.273 (22.2%)             28.239
+both levels (mW)                   2.488 (5.98%)          12.034 (28.91%)           41.627
+budget, ratio to full load         at most 15%            at most 35%
+================================== ====================== ========================= ==========================
+
+The static drop at 1.25 times full load, from the sign-off solves of run 26
+scaled by ``scripts/ir_map.sh``, is 1.34% on VDD and 1.21% on VSS for both
+levels together against 3% (top 1.01% and 0.93%, slice 0.33% and 0.29%).
+The maps of the top's two rails, with each slice at its feed point, and of
+the slice's VDD are ``doc/images/top_VDD.png``, ``top_VSS.png`` and
+``slice_VDD.png``.

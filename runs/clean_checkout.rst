@@ -60,3 +60,57 @@ wire length             126,560 um   558,846 um
 power (workload)        3.12 mW      36.70 mW
 overflow before routing 4            54
 ======================= ============ ============
+
+Run 26 (03fdb55, recorded at e660f31)
+-------------------------------------
+
+The second clean-checkout run, with the fixes above, took 47 minutes to the
+top's sign-off. Every check of both levels passed but record, which still
+compared with runs 13 and 14, and the top's check of its slice, which reads
+the slice's verdict::
+
+    SIGNOFF FAIL viq_slice (not signed off): 27 passed; failed: record
+    SIGNOFF FAIL viq_top (not signed off): 29 passed; failed: levels, record
+
+The checkout was then moved to e660f31, which adds the new bench runs, the
+pending list and documents and changes no input of the layout, and each
+level was signed off again with ``--record`` in the same build::
+
+    SIGNOFF PASS viq_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS viq_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The slice's clock pins of columns 1 to 3 got one delay cell each (254.1 to
+250.0 ps against 259.9 ps at placement), and the top's global route left 39
+tracks over the reserved capacity, the slice's 4.
+
+======================= ============ ============
+figure (run 26)         viq_slice    viq_top
+======================= ============ ============
+setup slack             +34.3 ps     +47.0 ps
+hold slack              +11.2 ps     +2.1 ps
+clock skew              18.4 ps      43.6 ps
+port skew               9.5 ps       22.7 ps
+cell area               2,501 um2    3,660 um2
+placed cells            16,406       29,020
+wire length             126,560 um   549,437 um
+power (workload)        3.12 mW      36.82 mW
+IR drop                 0.231%       0.716%
+overflow before routing 4            39
+======================= ============ ============
+
+The top's hold slack fell from +6.0 ps (run 14) to +2.1 ps at the slow
+corner, on the input ``cmpl_valid[4]`` into ``u_complete.wake_valid[4]``.
+Its port net is now left alone by repair, so hold delay can only go after
+the port's buffer. It stays above zero, with less margin than before.
+
+The project's scripts then ran on those two sign-off folders, each with its
+own command line from ``make own-checks``, and all passed::
+
+    four-state check passed
+    all runs passed from random starts
+    scan shift passed                (21 chains; 19 at the top, with all 2224 scan flops on them)
+    slvt share: passed               (slice 3.99%, top 10.91%)
+    flat timing: passed              (worst hold +2.6 ps, func and shift, SS)
+    port clock: passed               (21.8 ps at SS, 24.7 ps at FF)
+    power ratios passed              (idle 5.98%, partial 28.91%)
+    IR map passed                    (1.34% on VDD at 1.25x full load, both levels)

@@ -6,18 +6,18 @@ viq_slice,bench_issue_per_cycle,6
 viq_slice,bench_load_from_ns,259.308
 viq_slice,bench_load_to_ns,1729.31
 viq_slice,bench_partial_issue_per_cycle,2
-viq_slice,cell_area_um2,2466.03
+viq_slice,cell_area_um2,2501.26
 viq_slice,core_area_um2,4074
 viq_slice,die_area_um2,4354.4
 viq_slice,excepted_endpoints,0
 viq_slice,exceptions,4
-viq_slice,hold_slack_ns,0.011296
+viq_slice,hold_slack_ns,0.01119
 viq_slice,period_ns,1.176
-viq_slice,power_mw,3.07929
-viq_slice,setup_slack_ns,0.038572
+viq_slice,power_mw,3.12207
+viq_slice,setup_slack_ns,0.034253
 viq_slice,synth_cells,13772
 viq_slice,timed_endpoints,11282
-viq_slice,wire_length_um,132035
+viq_slice,wire_length_um,126560
 viq_top,bench_cross_slice_wakeup_cycles,4
 viq_top,bench_cycles,1584
 viq_top,bench_dispatch_per_cycle,6
@@ -25,16 +25,16 @@ viq_top,bench_issue_per_cycle,6
 viq_top,bench_load_from_ns,259.308
 viq_top,bench_load_to_ns,1729.31
 viq_top,bench_partial_issue_per_cycle,2
-viq_top,cell_area_um2,3417.1
+viq_top,cell_area_um2,3660.34
 viq_top,core_area_um2,52825.5
 viq_top,die_area_um2,55460.1
 viq_top,excepted_endpoints,164
 viq_top,exceptions,12
-viq_top,hold_slack_ns,0.006013
+viq_top,hold_slack_ns,0.002137
 viq_top,max_delays_ns,11.176
 viq_top,period_ns,1.176
-viq_top,power_mw,35.1266
-viq_top,setup_slack_ns,0.090963
-viq_top,synth_cells,14696
-viq_top,timed_endpoints,13056
-viq_top,wire_length_um,488098
+viq_top,power_mw,36.8218
+viq_top,setup_slack_ns,0.046974
+viq_top,synth_cells,14704
+viq_top,timed_endpoints,13048
+viq_top,wire_length_um,549437

@@ -1,0 +1,507 @@
+Vilaine-IQ integration
+======================
+
+``viq_top`` is handed to chip integration as one hard block in ASAP7. It
+holds eight placed instances of the hardened slice ``viq_slice`` and the
+top's own logic on the spine between them, runs from one supply (``VDD``,
+``VSS``) fed at its own bumps, and takes two clocks, ``clk`` at 850 MHz and
+``reg_clk`` at 100 MHz. Every signal pin is on the block's edge. The
+behaviour at the ports is specified in Vilaine-IQ interface, and the
+floorplan and budgets are derived in Vilaine-IQ plan.
+
+Figures below name the run that made them (Vilaine-IQ runs). Layout figures
+of both levels come from run 26, the clean-checkout run of ``make signoff``
+at commit e660f31 with the layout scripts of 5b152db. Timing, clock and
+power figures that have not been taken again on run 26 keep the run that
+made them, run 13 for the slice and run 14 for the top. Both levels of run 26
+gave SIGNOFF PASS and every project script passed on them; their figures
+are in the README's table of targets and results.
+
+
+Outline and layers
+------------------
+
+============== ========================== =============================== ================ ==============
+level          die (um)                   core (um)                       signal layers    supply layers
+============== ========================== =============================== ================ ==============
+``viq_top``    319.950 x 173.340          2.700 2.700 317.250 170.640     M2 to M7         M1, M2, M7 to M9
+``viq_slice``  66.096 x 65.880            1.080 1.080 65.016 64.800       M2 to M6         M1, M2, M5, M6
+============== ========================== =============================== ================ ==============
+
+The block uses every layer up to M9, and its M9 mesh lies under the bumps,
+so no chip wiring crosses it. Its connections are the pins on its edge and
+the bump sites.
+
+Each slice blocks M1 to M6 over its whole outline. The top routes M2 to M7
+between and around the slices and only M7, which runs north and south, over
+them. M8 and M9 carry only power.
+
+The slices stand in two rows of four. Slice ``i`` and slice ``i + 4`` share
+column ``i``. The north row is placed R0 with its pins facing south, and the
+south row MX (DEF ``FS``) with its pins facing north, so that every slice
+faces the spine and keeps its keep-out 30% in from its west edge. In run 26
+the slices stand as follows, as they did in runs 13 and 14.
+
+========================== ============ ============== ================
+instances                  orientation  x (um)         y (um)
+========================== ============ ============== ================
+``u_slice0``, ``u_slice4`` R0, MX       22.752         104.760, 2.700
+``u_slice1``, ``u_slice5`` R0, MX       98.928         104.760, 2.700
+``u_slice2``, ``u_slice6`` R0, MX       175.104        104.760, 2.700
+``u_slice3``, ``u_slice7`` R0, MX       251.136        104.760, 2.700
+========================== ============ ============== ================
+
+The channels between the columns are 10.080, 10.080 and 9.936 um wide, and
+the spine between the rows runs from y = 68.580 to 104.760 um. The west
+region, from the core edge to x = 22.752 um, holds the register port, flush
+control, error log and reset synchronizers.
+
+
+Top pins
+--------
+
+Every pin of ``viq_top`` is on the north, south or west edge. The buses run
+on M7 straight to the slices that use them, and the slow ports share the
+west edge on M4. M7 pins are placed only on tracks that no M7 power strap
+covers. The pin placer then snaps each pin to a routing track, which in a
+few places moves a pin past its neighbour by up to 0.7 um, so the orders
+below hold to within that. In run 26 the M7 pins lie as follows: dispatch
+from x = 24.016 to 315.984 um, with the valid and ready pins from 166.032
+to 173.968 um, and completion from x = 165.520 to 174.480 um.
+
+============================================ ====== ============ ===============================================================
+ports                                        pins   edge, layer  placement
+============================================ ====== ============ ===============================================================
+``disp_valid``, ``disp_op``, ``disp_ready``  444    north, M7    Spread evenly from 1 um inside the west edge of column 0 to 1
+                                                                 um inside the east edge of column 3, in bit order from the
+                                                                 west. The six lanes of a bit lie side by side, lane 0 to the
+                                                                 west, and the valid and ready pins of all lanes lie between
+                                                                 bits 35 and 36, over the channel between columns 1 and 2,
+                                                                 each lane's valid pin before its ready pin.
+``issue_valid``, ``issue_op``                584    south, M7    Under each column, across the span of its slices' issue pins
+                                                                 (table below). The valid pins of the north and the south
+                                                                 slice come first, then each bit of the two slices side by
+                                                                 side, from bit 0 in the west.
+``cmpl_valid``, ``cmpl_tag``                 80     south, M7    In the channel between columns 1 and 2, 0.5 um clear of the
+                                                                 slices, pipe 0 in the west. Each pipe's valid pin comes
+                                                                 before its tag bits 0 to 8.
+``clk``                                      1      west, M4     within 1 um of the spine's centre line (y = 86.670 um)
+``rst_n``, ``flush_*``, ``reg_*``,           118    west, M4     anywhere over the core's height, placed by the pin placer
+``scan_*``                                                       after the first placement
+============================================ ====== ============ ===============================================================
+
+A column's issue ports take the x span of the slices' issue pins
+(``iss_valid`` at 49.212 um to ``iss_op[71]`` at 65.004 um from the slice's
+west edge). The span is widened by 0.5 um on each side only when it holds
+too few free M7 tracks for 146 pins, which no column needed in run 26. The
+wires of both slices therefore run straight down on M7, those of the north
+slice across the spine and over the south slice.
+
+====== ======================================= ========================== ===========================
+column slices                                  slices' issue pins, x (um) issue ports, x (um), run 26
+====== ======================================= ========================== ===========================
+0      ``u_slice0``, ``u_slice4``               71.964 to 87.756           71.952 to 87.696
+1      ``u_slice1``, ``u_slice5``               148.140 to 163.932         148.112 to 163.856
+2      ``u_slice2``, ``u_slice6``               224.316 to 240.108         224.272 to 240.016
+3      ``u_slice3``, ``u_slice7``               300.348 to 316.140         300.368 to 316.112
+====== ======================================= ========================== ===========================
+
+The west pins move with every placement. In run 26 they lay as follows.
+
+=========================================================== ===================== ====================================
+ports                                                       y (um), run 26        note
+=========================================================== ===================== ====================================
+``clk``, ``reg_clk``                                        86.124, 88.620
+``rst_n``, ``reg_rst_n``                                    82.092, 83.052
+``flush_ack``, ``flush_req``                                80.556, 80.652
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_ack``,      80.748 to 89.196
+``reg_rdata``, ``reg_wdata[8:0]``
+``reg_wdata[31:9]``                                         2.796 to 3.948,       never read, so the pin placer sent
+                                                            169.740 to 170.604    them to the corners
+``scan_mode``, ``scan_en``                                  85.260, 152.844
+``scan_in[7:0]``, ``scan_out[7:0]``                         104.172 to 105.612    north slices' chains
+``scan_in[15:8]``, ``scan_out[15:8]``                       67.692 to 69.132      south slices' chains
+``scan_in[18:16]``, ``scan_out[18:16]``                     69.804 to 100.332     top's chains
+=========================================================== ===================== ====================================
+
+
+Slice pins
+----------
+
+Every signal pin of ``viq_slice`` is on its south edge, which faces the
+spine. The pins alternate between M3 (0.018 x 0.3 um) and M5 (0.024 x 0.3
+um) at a step of 0.2197 um from x = 1.089 to 65.004 um, so that two pins on
+one layer stand 0.44 um apart. The groups run west to east in the order
+below, each bus from bit 0 in the west, as run 26 placed them (the same
+positions as run 13). In an MX slice the x positions are the same and the
+pins lie on the slice's north edge.
+
+===== ========================= ===================================================================== ===== ================
+order group                     ports                                                                 pins  x (um)
+===== ========================= ===================================================================== ===== ================
+1     configuration             ``cfg_wd_count``, ``cfg_gate_force``, ``cfg_hold``, ``cfg_flush``,    14    1.089 to 3.948
+                                ``cfg_inject``
+2     status and errors         ``stat_occupancy``, ``err_parity``, ``err_parity_kind``,              22    4.149 to 8.748
+                                ``err_grant``, ``err_watchdog``, ``err_entry``, ``err_rob``
+3     scoreboard query          ``sbq_valid``, ``sbq_tag``, ``sbq_done``, ``sbq_ready``               20    8.973 to 13.164
+4     wakeup                    ``wake_valid``, ``wake_tag``                                          80    13.401 to 30.732
+5     clock, reset and test     ``scan_mode``, ``scan_in``, ``rst_n``, ``clk``, ``scan_en``,          8     30.969 to 32.508
+                                ``scan_out``
+6     write                     ``wr_valid``, ``wr_src_ready``, ``wr_op``                             75    32.733 to 48.969
+7     issue                     ``iss_valid``, ``iss_op``                                             73    49.212 to 65.004
+===== ========================= ===================================================================== ===== ================
+
+The supply pins are the slice's M6 straps, eight for each net, 0.288 um wide
+and running the whole core width (x = 1.080 to 65.016 um). ``VDD`` straps
+are centred at y = 2.814 + 8.1k um and ``VSS`` straps at y = 2.430 + 8.1k
+um, for k = 0 to 7.
+
+
+Monitor keep-outs
+-----------------
+
+Each slice holds a 10 x 10 um square for the chip's droop and temperature
+monitor, centred 30% of the core width in from the core's west edge and at
+the core's mid-height (slice x = 15.261 to 25.261 um, y = 27.940 to 37.940
+um). Inside the slice the square has no cells and no wiring on M1 to M5, and
+cells stay a further 1.08 um off on every side, so a 12.16 um square holds
+no cell. Both rows keep the square at the same distance from their west
+edge, and because the square sits at mid-height the mirrored south row
+keeps it at the same height within the slice.
+
+========== ===== ======================== ======================== ====================== ========================================
+slice      row   keep-out x (um)          keep-out y (um)          centre (um)            no cells, x and y (um)
+========== ===== ======================== ======================== ====================== ========================================
+u_slice0   north 38.013 to 48.013         132.700 to 142.700       43.013, 137.700        36.933 to 49.093, 131.620 to 143.780
+u_slice1   north 114.189 to 124.189       132.700 to 142.700       119.189, 137.700       113.109 to 125.269, 131.620 to 143.780
+u_slice2   north 190.365 to 200.365       132.700 to 142.700       195.365, 137.700       189.285 to 201.445, 131.620 to 143.780
+u_slice3   north 266.397 to 276.397       132.700 to 142.700       271.397, 137.700       265.317 to 277.477, 131.620 to 143.780
+u_slice4   south 38.013 to 48.013         30.640 to 40.640         43.013, 35.640         36.933 to 49.093, 29.560 to 41.720
+u_slice5   south 114.189 to 124.189       30.640 to 40.640         119.189, 35.640        113.109 to 125.269, 29.560 to 41.720
+u_slice6   south 190.365 to 200.365       30.640 to 40.640         195.365, 35.640        189.285 to 201.445, 29.560 to 41.720
+u_slice7   south 266.397 to 276.397       30.640 to 40.640         271.397, 35.640        265.317 to 277.477, 29.560 to 41.720
+========== ===== ======================== ======================== ====================== ========================================
+
+The coordinates are the slice's blockages in its final DEF of run 26 placed
+at the slice positions of run 26, the same as in runs 13 and 14. The slice's
+abstract (LEF) blocks M1 to M6 over the whole slice and does not show the
+square, so a tool that reads only the abstract cannot see it.
+
+No layer above M5 is kept free over the square. The top may use M7 to M9
+above it, as it does over the rest of the slice.
+
+======== ==================================================================================================
+layer    over each keep-out
+======== ==================================================================================================
+M1 to M5 free, inside the slice
+M6       the slice's own wiring, with one ``VDD`` and one ``VSS`` strap about 2 um from the square's
+         mid-height and the slice's signal routes (64 M6 segments in run 26, as in run 13)
+M7       the top's straps, 0.288 um wide, three over the keep-outs of columns 0 and 2 and four over
+         those of columns 1 and 3 (run 26), and the top's signal wires that cross the slice north to
+         south: in run 26, 18, 16 and 13 M7 segments over the keep-outs of ``u_slice1`` to
+         ``u_slice3``, none over that of ``u_slice0``, and one over that of ``u_slice5`` and none over
+         the other south ones
+M8, M9   the top's supply mesh (1.6 um straps)
+======== ==================================================================================================
+
+
+Clocks
+------
+
+=========== ========= ============================== ==========
+clock       pin       func                           shift
+=========== ========= ============================== ==========
+``clk``     west, M4  1176 ps (850 MHz)              10 ns
+``reg_clk`` west, M4  10 ns, asynchronous to clk     10 ns
+=========== ========= ============================== ==========
+
+The clocks reach the block's registers as follows.
+
+============================================= ============================ ============================
+sinks                                         arrival at SS (ps)           arrival at FF (ps)
+============================================= ============================ ============================
+the top's registers on ``clk``                440.8 to 461.2, mean 450.9   245.5 to 266.1, mean 256.2
+the slices' ``clk`` pins                      231.6 to 238.9               138.0 to 143.1
+every register on ``clk``, slices included    mean 458.9                   mean 259.3
+the top's registers on ``reg_clk``            78.8 to 81.5, mean 80.2      41.4 to 43.2, mean 42.3
+============================================= ============================ ============================
+
+Arrivals are taken midway between the early and the late arrival with 5%
+derating, from the clock's edge at the input of the standard port driver, on
+run 14's layout with its sign-off parasitics and the slices' timing views.
+The mean over every register of ``clk`` comes from flat timing, which counts
+the slices' registers behind their own trees (``scripts/port_clock.sh``).
+
+Every port budget counts from the mean arrival of its clock at the top's own
+registers. The chip's clock tree must therefore treat the ``clk`` pin as a
+sink whose registers lie about 472 ps (SS) behind it, and ``reg_clk`` as one
+about 105 ps behind it (sign-off of run 26), or the budgets below move by
+the difference. Inside the block, the top's and the slices' port registers
+lie within 21.8 ps of each other at SS and 24.7 ps at FF, against the 30 ps
+that the slice budgets allow (``scripts/port_clock.sh``, run 26).
+
+The two clocks have no phase relation. The register port crosses between
+them only through two-flop synchronizers and held data, and every path
+between them is bounded to 1176 ps with no hold check, in both modes.
+
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain with the clock running. Either can
+be applied alone. The outcome of each reset alone, and what the ports do
+during and after reset, are given in Vilaine-IQ interface, Resets.
+
+============== ============ ===================== ===================================== ======================
+reset          domain       minimum length        func                                  shift
+============== ============ ===================== ===================================== ======================
+``rst_n``      ``clk``      8 ``clk`` cycles      bounded to 1176 ps, no hold check     4.5 ns on ``clk``
+``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles  bounded to 10 ns, no hold check       4.5 ns on ``reg_clk``
+============== ============ ===================== ===================================== ======================
+
+In ``scan_mode`` both synchronizers are bypassed and the tester drives the
+resets as clocked inputs. Their removal checks in ``shift`` are met by delay
+cells added on the routed database (seven on ``rst_n``, four on
+``reg_rst_n``, in runs 14 and 26). In flat timing of run 14 the worst
+removal slack in ``shift`` is +46.8 ps at SS and +22.1 ps at FF, both on
+``reg_rst_n``.
+
+
+Register port and flush
+-----------------------
+
+The register port is a four-phase handshake on ``reg_clk`` (Vilaine-IQ
+interface, Register port). The host drives ``reg_write``, ``reg_addr`` and
+``reg_wdata``, raises ``reg_req`` and holds all four until ``reg_ack`` is
+high. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers
+``reg_req``, ``reg_ack`` falls, and the next request may rise in the cycle
+after ``reg_ack`` is seen low. An access takes about four ``reg_clk`` cycles
+from ``reg_req`` to ``reg_ack``. The host must not raise ``reg_req`` while
+``reg_rst_n`` is low. The crossing into ``clk`` is inside the block, so the
+host sees only ``reg_clk`` timing.
+
+``flush_req`` is held from an error until the recovery unit answers with
+``flush_ack``, which the block samples only while ``flush_req`` is high
+(Vilaine-IQ interface, Errors and flush). ``issue_valid`` and ``issue_op``
+are the only outputs not driven straight from a register. Each is a slice's
+issue register routed through the top and masked while a flush is pending.
+
+
+Port budgets
+------------
+
+A budget is the part of the period taken by the logic outside the block,
+from the clock's mean arrival at the top's own registers. Every input is
+driven by ``BUFx4_ASAP7_75t_R``, every output drives 10 fF, every minimum
+delay is 0, and the clocks carry 35 ps of setup and 8 ps of hold
+uncertainty with 5% derating, early and late. The figures are the locked
+limits of the top.
+
+==================================================== ===== =========== ============ ==========
+ports                                                dir   clock       func         shift
+==================================================== ===== =========== ============ ==========
+``disp_valid``, ``disp_op``                          in    clk         530 ps       4.5 ns
+``disp_ready``                                       out   clk         530 ps       4.5 ns
+``flush_ack``                                        in    clk         530 ps       4.5 ns
+``flush_req``                                        out   clk         530 ps       4.5 ns
+``cmpl_valid``, ``cmpl_tag``                         in    clk         590 ps       4.5 ns
+``issue_valid``, ``issue_op``                        out   clk         470 ps       4.5 ns
+``reg_req``, ``reg_write``, ``reg_addr``,            in    reg_clk     4.5 ns       4.5 ns
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                           out   reg_clk     4.5 ns       4.5 ns
+``scan_in[17:0]``, ``scan_out[17:0]``,               both  clk         529 ps       4.5 ns
+``scan_en``, ``scan_mode``
+``scan_in[18]``, ``scan_out[18]``                    both  reg_clk     4.5 ns       4.5 ns
+==================================================== ===== =========== ============ ==========
+
+Each path from a slice to a top register or port is split between the two
+levels (Constraints, Slice port budgets). The slices' timing views are
+written from those budgets, and the top signs off with the views in place of
+the slices. Flat timing of both final netlists with their own parasitics
+(``scripts/flat_timing.sh``, runs 13 and 14) shows how far the views are
+from the whole. A positive difference means the views are pessimistic.
+
+================================================= ======= ======= ================ =========== ============
+paths                                             check   corner  top with views   flat        difference
+================================================= ======= ======= ================ =========== ============
+between a top register and a slice register       setup   SS      +106.4 ps        +119.7 ps   +13.2 ps
+                                                  setup   FF      +556.8 ps        +560.0 ps   +3.1 ps
+                                                  hold    SS      +89.7 ps         +85.9 ps    -3.8 ps
+                                                  hold    FF      +41.5 ps         +40.2 ps    -1.3 ps
+between a slice register and a top port           setup   SS      +176.9 ps        +168.2 ps   -8.7 ps
+                                                  setup   FF      +354.9 ps        +348.9 ps   -6.0 ps
+                                                  hold    SS      +80.7 ps         +91.5 ps    +10.7 ps
+                                                  hold    FF      +28.7 ps         +30.9 ps    +2.2 ps
+inside the top                                    setup   SS      +91.0 ps         +83.2 ps    -7.8 ps
+                                                  setup   FF      +290.6 ps        +285.6 ps   -5.0 ps
+                                                  hold    FF      +6.0 ps          +6.0 ps     0
+================================================= ======= ======= ================ =========== ============
+
+At the boundary the views are pessimistic for setup by 13.2 ps and
+optimistic for hold by 3.8 ps at SS, and the slices' hold repair keeps 10
+ps in hand against that. The paths inside the top lose 7.8 ps in flat
+timing at SS because the mean arrival that the port budgets count from
+moves 8.1 ps later once the slices' registers are counted. Every check of
+flat timing of runs 13 and 14 passed in both modes at SS and FF, with the
+worst setup at +83.2 ps and the worst hold at +6.0 ps. Flat timing has not
+been taken on run 26.
+
+
+Scan
+----
+
+Both levels have full scan. ``scan_mode`` is static and high only in test.
+With ``scan_en`` high every chain shifts one bit on each edge of its clock,
+with ``clk`` and ``reg_clk`` both at 100 MHz. Every scan flop feeds the next
+from its inverted output, so a chain with an odd number of flops inverts
+from ``scan_in`` to ``scan_out``. In functional mode both test inputs are
+held low.
+
+The synchronizer stages of the register port (two on ``clk``, two on
+``reg_clk``) are plain flops and lie on no chain, so that shift never loads
+a crossing. The lengths below are those of the chains stitched in run 26,
+against those of run 14, which still had the stages on chains 16 to 18.
+
+====================== ============ ====================================== =========== ===================
+chain                  clock        flops                                  run 14      run 26
+====================== ============ ====================================== =========== ===================
+2i (i = 0 to 7)        ``clk``      slice i, chain 0 (its west half)       1,340       1,340
+2i + 1                 ``clk``      slice i, chain 1 (its east half)       1,340       1,340
+16                     ``clk``      the top's upper half by height         1,094       1,093, inverting
+17                     ``clk``      the top's lower half by height         1,094       1,093, inverting
+18                     ``reg_clk``  every ``reg_clk`` flop of the top      40          38
+====================== ============ ====================================== =========== ===================
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The slice's chains
+start and end at its scan pins in the middle of its south edge, and the
+top's chains start and end on the west edge. Run 26 holds 23,664 scan flops
+(21,440 in the slices' 16 chains, 2,224 in the top's three). Chains 16 and
+17 hold an odd number of flops, so each returns the complement of what was
+shifted in, and the other 17 chains return it unchanged. Every chain shifted
+intact in simulation (``scripts/scan_shift.sh``) on run 26. The longest chain takes 1,340 shift cycles, 13.4
+us at 100 MHz. The reset synchronizers are not scan flops either.
+``scan_en`` also drives the test enable of every clock gate, so shift
+reaches every scan flop.
+
+
+Power grid
+----------
+
+The block draws its current from bumps over its own area. VDD and VSS bumps
+alternate in both directions on a 48 um pitch, centred on the die, with a 16
+um pad inside the die. Each bump feeds the two M9 straps of its net under
+its pad, which gives 28 feed points for each net. The sites below are those
+of run 26's floorplan, the same as run 14's. The drop figures below
+assume ideal sources at those points, so the drop of the package and of the
+chip's bump connection comes on top.
+
+===================== ===================================================================================
+item                  figure
+===================== ===================================================================================
+bump columns, x (um)  15.975, 63.975, 111.975, 159.975, 207.975, 255.975, 303.975
+bump rows, y (um)     14.670, 62.670, 110.670, 158.670
+net                   ``VDD`` where column and row index add up to an even number (the south-west bump
+                      is ``VDD``), ``VSS`` elsewhere, 14 bumps each
+===================== ===================================================================================
+
+======= ========== ======================================= ============================ ========================================
+level   layer      width, pitch (um)                       direction                    use
+======= ========== ======================================= ============================ ========================================
+slice   M1, M2     0.018, one rail a row                   east-west                    rails, stopped round the keep-out
+slice   M5         0.120, pairs on 5.4                     north-south                  straps, stopped at the keep-out
+slice   M6         0.288, pairs on 8.1                     east-west                    straps and the slice's supply pins
+top     M1, M2     0.018, one rail a row                   east-west                    rails of the top's rows
+top     M7         0.288, pairs on 5.4 (0.48 spacing)      north-south                  straps over the whole core, landing on
+                                                                                        the slices' M6 pins
+top     M8         1.6, pairs on 8.0 (2.4 spacing)         east-west                    mesh
+top     M9         1.6, pairs on 8.0 (2.4 spacing)         north-south                  mesh under the bumps
+======= ========== ======================================= ============================ ========================================
+
+The requirement of 3% static drop per rail at 1.25 times full-load power is
+2.4% at full-load power, shared as 1.8% in the top and 0.6% in the slice,
+because the drops of the two grids add at a slice's cells (Vilaine-IQ plan,
+Power). Full-load standard-cell power is 39.61 mW, of which 27.84 mW is in
+the eight slices and 3.49 mW in the largest one (``scripts/power_ratio.sh``,
+run 14).
+
+====================================== ================ ================ ================ ==================================
+drop, worst rail                       slice            top              whole            source
+====================================== ================ ================ ================ ==================================
+share at full-load power               0.6%             1.8%             2.4%
+at full-load power                     0.196%           0.779%                            sign-off ``ir``, runs 13 and 14
+limit at 1.25 times full-load power                                      3%
+at 1.25 times full-load power          0.27%            1.10%            1.37%            ``scripts/ir_map.sh``, runs 13, 14
+====================================== ================ ================ ================ ==================================
+
+The top's worst drop in the sign-off solve of run 14 lies on ``VDD`` under
+a clock buffer in the spine, at x = 191.7 um and y = 100.2 um.
+
+
+Hand-off
+--------
+
+``make handoff`` copies the hand-off of both levels from the finished
+layouts of the sign-off run into ``build/handoff/views/``, one folder for
+each level, with a manifest that lists every file with its size and
+checksum, the commit, and the layouts it came from. It never rebuilds a
+layout, so ``make signoff`` comes first.
+
+=============================== ======================================== ==========================================
+item                            level                                    corners or modes
+=============================== ======================================== ==========================================
+routed database                 ``viq_top``, ``viq_slice``
+GDS                             ``viq_top`` with the slices merged in,
+                                ``viq_slice``
+DEF                             ``viq_top``, ``viq_slice``
+final netlist                   ``viq_top``, ``viq_slice``, without
+                                physical-only cells
+SPEF                            ``viq_top``, ``viq_slice``, the sign-off  slow (SS), typical (TT), fast (FF)
+                                run's own
+SDC                             ``viq_top``, ``viq_slice``               ``func``, ``shift``
+abstract (LEF)                  ``viq_slice``
+timing views (Liberty)          ``viq_slice``                            slow, typical, fast
+manifest                        both
+=============================== ======================================== ==========================================
+
+Each SPEF is the one that the sign-off run extracted and judged the level's
+timing on, not a new extraction.
+The routed database is in the layout tool's own format, which OpenROAD
+cannot read. The project's mode SDC files read further constraint files
+through ``VIQ_ROOT`` and take their clock reference from the sign-off
+command's procedure ``at_mean_arrival``, so read elsewhere they need both at
+hand.
+
+
+Open items
+----------
+
+* ``signoff run --release`` cannot pass while the rows below stand open in
+  ``signoff/pending``.
+* Global routing leaves both levels over the router's reserved capacity
+  before detailed routing (run 26): the top by 39 tracks on 39 gcell edges,
+  all horizontal and in the spine between x = 128 and 217 um, and the slice
+  by 4 tracks at the two south corners of its keep-out, whose gcells the
+  keep-out partly covers. Every such edge has free tracks, and detailed
+  routing closed both levels with no violation. The item stands in
+  ``signoff/pending``.
+* Four mutants survive, listed with their reasons in ``signoff/pending``.
+  In the top, the scrub arbiter's serve bit 2 inverted only delays each
+  scrub answer by 4 cycles, inside the specified detection time. In the
+  slice, the root clock gate's test enable inverted keeps the gate open in
+  functional mode, which changes only an order that the specification
+  leaves free. The slice's watchdog start term without valid is believed
+  equivalent in every reachable state, and the write term of its watchdog
+  clear is believed never to act, because only invalid entries are written.
+  Both are argued, not proven.
+* The slices' timing views were compared with flat timing only on runs 13
+  and 14 (Port budgets). Until flat timing is taken again on run 26, the
+  views' pessimism for setup (13.2 ps at SS) and optimism for hold (3.8 ps
+  at SS) at the boundary are those of runs 13 and 14.
+* No path is kept for the monitor's own connections. M6 and M7 above each
+  keep-out carry the slice's and the top's wiring, and M1 to M5 round the
+  square are the slice's.
+* The hand-off holds no abstract of ``viq_top`` itself, and no timing model
+  of it.
+* ``reg_rdata[31:20]`` are constant zero and ``reg_wdata[31:9]`` are never
+  read (Vilaine-IQ interface, Register port).
