@@ -6,6 +6,7 @@
 handoff_goal := $(.DEFAULT_GOAL)
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff/views
+HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
 HANDOFF_THREADS = $(TOP_THREADS)
 HANDOFF_RUN = $(LAYPNR) -no_init -threads $(HANDOFF_THREADS) -exit
 TYPICAL_LIBS ?= $(call asap7_libs,TT)
@@ -28,7 +29,7 @@ define handoff_rules
 .PHONY: handoff-$(1)
 handoff-$(1):
 	@for file in $$($(1)_HANDOFF_ODB) $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_LIBS) \
-	  $(OUT)/$$($(1)_TOP)/SS.spef $(OUT)/$$($(1)_TOP)/TT.spef $(OUT)/$$($(1)_TOP)/FF.spef; do \
+	  $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/SS.spef $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/TT.spef $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/FF.spef; do \
 	  test -s $$$$file || { echo "handoff $(1): $$$$file is missing, build the layout first"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)/$$($(1)_TOP).new && mkdir -p $(HANDOFF_DIR)/$$($(1)_TOP).new/logs
 	cp $$($(1)_HANDOFF_ODB) $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP).odb
@@ -38,9 +39,9 @@ handoff-$(1):
 	  $(HANDOFF_RUN) flow/common/handoff_layout.tcl > $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/layout.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/layout.log; exit 1; }
 	@grep -h "^handoff" $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/layout.log
-	cp $(OUT)/$$($(1)_TOP)/SS.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_slow.spef
-	cp $(OUT)/$$($(1)_TOP)/TT.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_typical.spef
-	cp $(OUT)/$$($(1)_TOP)/FF.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_fast.spef
+	cp $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/SS.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_slow.spef
+	cp $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/TT.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_typical.spef
+	cp $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/FF.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_fast.spef
 	for mode in func shift; do \
 	  if [ $$$$mode = func ]; then sdc=constraints/$$($(1)_TOP).sdc; else sdc=constraints/$$($(1)_TOP)_shift.sdc; fi; \
 	  HANDOFF_ODB=$$($(1)_HANDOFF_ODB) HANDOFF_LIBS='$$($(1)_HANDOFF_LIBS)' HANDOFF_MODE=$$$$mode \
