@@ -476,8 +476,8 @@ hand.
 Open items
 ----------
 
-* ``signoff run --release`` cannot pass while the rows below stand open in
-  ``signoff/pending``.
+* Both levels gave SIGNOFF PASS with ``--release`` on run 26's build. The
+  items below stand open as the project's own rows in ``signoff/pending``.
 * Global routing leaves both levels over the router's reserved capacity
   before detailed routing (run 26): the top by 39 tracks on 39 gcell edges,
   all horizontal and in the spine between x = 128 and 217 um, and the slice

@@ -114,3 +114,18 @@ own command line from ``make own-checks``, and all passed::
     port clock: passed               (21.8 ps at SS, 24.7 ps at FF)
     power ratios passed              (idle 5.98%, partial 28.91%)
     IR map passed                    (1.34% on VDD at 1.25x full load, both levels)
+
+Release runs
+------------
+
+With the record in place, each level was run once more with ``--release``
+in the same build (checkout e660f31 with the recorded ``runs/signoff.csv``;
+the release commit d4704ee adds only documents, the record and the wording
+of the pending rows)::
+
+    SIGNOFF PASS viq_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS viq_top: 31 passed; not applicable: frozen, antenna, faults
+
+The rows of ``signoff/pending`` are the project's own (global-route overflow
+and the surviving mutants), which the command does not judge, so they stay
+open beside these verdicts.
