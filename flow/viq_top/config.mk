@@ -45,8 +45,16 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_stacks.tcl
 
 # placement
-export PLACE_DENSITY = 0.32
+# At 0.32 the top's 2,800 um2 of logic spread over two thirds of the spine,
+# and placement repair buffered its long nets. At 0.42 it gathers round the
+# middle, for about 1,000 cells fewer, while the spine's horizontal tracks
+# are more crowded there.
+export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 1
+# Timed placement weights nets by slack but keeps none of its trial repairs.
+# Kept, they were 8,900 buffers sized on the platform's wire estimate, most
+# of which later repairs would not have needed.
+export GPL_KEEP_OVERFLOW = 0
 # The spine's horizontal wires overflowed where they cross the grid's via
 # stacks, most of all over the middle of the spine. A site of padding on each
 # side and a routability aim of 0.9 spread the cells there.
@@ -62,7 +70,12 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 
 # repair margins, ps; every stage's repair reads them
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired on the routed top from extracted wires (eco_hold.tcl).
+# Before routing, the estimates put the dispatch registers' clock 75 to 95 ps
+# behind the reference register where extraction finds 10 to 20, and repair
+# padded every dispatch input with 5 cells. Only misses beyond 100 ps are
+# left to the earlier repairs.
+export HOLD_SLACK_MARGIN = -100
 
 # routing: signals to M7, which crosses the slices north to south; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2

@@ -54,9 +54,16 @@ foreach {port synchronizer} {rst_n u_core_reset reg_rst_n u_port_reset} {
   lassign [[$block findInst $synchronizer.u_first] getLocation] x y
   set cells 0
   while {$slack < $margin && $cells < 16} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $pins \
-      -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name ${synchronizer}_delay
-    incr cells
+    # placement repair may have given the two stages' pins nets of their own
+    set loads [dict create]
+    foreach pin $pins {
+      dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net net_pins} $loads {
+      insert_buffer -buffer_cell $delay_cell -load_pins $net_pins \
+        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name ${synchronizer}_delay
+      incr cells
+    }
     set slack [removal_slack $pins]
   }
   foreach pin $pins {
@@ -92,4 +99,4 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -52,7 +52,10 @@ proc tap_means {} {
   set means {}
   for {set column 0} {$column < 4} {incr column} {
     set pins [register_clocks [$block findNet clk_tap${column}_out]]
-    dict set means $column [mean_arrival $pins slow]
+    # a tap may feed slices alone, which the slice trim below takes care of
+    if {[llength $pins] > 0} {
+      dict set means $column [mean_arrival $pins slow]
+    }
   }
   return $means
 }
