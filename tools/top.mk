@@ -28,7 +28,8 @@ ORFS_TOP = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_WORK)/reports \
   OBJECTS_DIR=$(TOP_WORK)/objects OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='$(VIQ_DONT_USE)' SYNTH_NETLIST_FILES=$(abspath $(top_NETLIST)) \
-  SLICE_VIEWS=$(abspath $(SLICE_COPY)) CTS_ARGS='$(TOP_CTS_ARGS)'
+  SLICE_VIEWS=$(abspath $(SLICE_COPY)) CTS_ARGS='$(TOP_CTS_ARGS)' \
+  PRE_GLOBAL_PLACE_TCL=$(VIQ_ROOT)/tools/top_place.tcl
 TOP_STAMP = $(ORFS_STAMP); echo '$(TOP_CTS_ARGS)'
 
 # From global routing on, a hook of ours turns off laypnr's crosstalk cure,
@@ -73,7 +74,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 
 # scan chains, global and detailed placement
 $(TOP_STAMPS)/place: FORCE | $(TOP_RESULTS)/2_floorplan.odb
-	$(call content_stamp,$(TOP_STAMPS)/floorplan flow/viq_top/scan_stitch.tcl flow/viq_top/pins.tcl,$(TOP_STAMP))
+	$(call content_stamp,$(TOP_STAMPS)/floorplan flow/viq_top/scan_stitch.tcl flow/viq_top/pins.tcl tools/top_place.tcl,$(TOP_STAMP))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 	$(ORFS_TOP) do-place
@@ -132,16 +133,26 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route
 $(TOP_STAMPS)/eco: FORCE | $(TOP_RESULTS)/5_3_fillcell.odb
 	$(call content_stamp,$(TOP_STAMPS)/route flow/viq_top/eco.tcl,$(TOP_STAMP))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco
 	$(ORFS_TOP_ROUTE) run RUN_SCRIPT=$(VIQ_ROOT)/flow/viq_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  > /dev/null || { tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1; }
 	@grep -E "^eco|DRT-0199" $(TOP_LOGS)/5_4_eco.log | tail -4
+
+# ECO on the routed database: hold from extracted wires
+$(TOP_STAMPS)/eco_hold: FORCE | $(TOP_RESULTS)/5_4_eco.odb
+	$(call content_stamp,$(TOP_STAMPS)/eco flow/viq_top/eco_hold.tcl,$(TOP_STAMP))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_hold
+	$(ORFS_TOP_ROUTE) run RUN_SCRIPT=$(VIQ_ROOT)/flow/viq_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+	  CORNERS='slow typical fast' TYPICAL_LIB_FILES='$(TYPICAL_LIBS) $(abspath $(SLICE_COPY))/viq_slice_typical.lib' \
+	  > /dev/null || { tail -20 $(TOP_LOGS)/5_5_eco_hold.log; exit 1; }
+	@grep -E "^eco hold|DRT-0199" $(TOP_LOGS)/5_5_eco_hold.log | tail -6
 
 # final report and the DEF that sign-off reads
 TOP_FINAL_DEF = $(top_DIR)/viq_top_final.def
 
 $(TOP_STAMPS)/final: FORCE | $(TOP_RESULTS)/5_route.odb
-	$(call content_stamp,$(TOP_STAMPS)/eco flow/viq_top/layer_rc.tcl flow/viq_top/write_final.tcl,$(TOP_STAMP))
+	$(call content_stamp,$(TOP_STAMPS)/eco_hold flow/viq_top/layer_rc.tcl flow/viq_top/write_final.tcl,$(TOP_STAMP))
 
 $(TOP_FINAL_DEF): $(TOP_STAMPS)/final
 	$(ORFS_TOP_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -177,6 +188,29 @@ $(TOP_PICTURE): $(TOP_STAMPS)/picture
 .PHONY: top-run
 top-run: top-slice-copy
 	$(ORFS_TOP) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
+
+# Cells that layout added, by stage and by the class of net they serve, and
+# hold before hold repair on the global routes; both read the stages' saved
+# databases, as: make top-census top_DIR=...
+CENSUS_STAGES = 3_2_place_iop 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_3_fillcell
+
+.PHONY: top-census top-hold-census
+top-census:
+	@mkdir -p $(TOP_WORK)/census
+	for stage in $(CENSUS_STAGES); do \
+	  CENSUS_DIR=$(TOP_WORK)/census CENSUS_STAGE=$$stage CENSUS_RESULTS=$(TOP_RESULTS) \
+	    $(LAYPNR) -no_init -threads 1 -exit flow/viq_top/cell_census.tcl > $(TOP_WORK)/census/$$stage.log 2>&1 \
+	    || { tail -5 $(TOP_WORK)/census/$$stage.log; exit 1; }; \
+	done
+	CENSUS_DIR=$(TOP_WORK)/census CENSUS_RESULTS=$(TOP_RESULTS) \
+	  $(LAYPNR) -no_init -threads 1 -exit flow/viq_top/cell_census.tcl > $(TOP_WORK)/census/census.log 2>&1 \
+	  || { tail -5 $(TOP_WORK)/census/census.log; exit 1; }
+	@grep "^census" $(TOP_WORK)/census/census.log
+
+top-hold-census: top-slice-copy
+	$(ORFS_TOP_ROUTE) run RUN_SCRIPT=$(VIQ_ROOT)/flow/viq_top/hold_census.tcl RUN_LOG_NAME_STEM=hold_census > /dev/null \
+	  || { tail -5 $(TOP_LOGS)/hold_census.log; exit 1; }
+	@grep "^hold census" $(TOP_LOGS)/hold_census.log
 
 .PHONY: top-floorplan top-place top-check top-bumps top-cts top-grt top-route top-eco top-final top-gds top-picture
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
