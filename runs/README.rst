@@ -38,9 +38,17 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 25  viq_top    25e1e58 clean checkout, FAIL    +54.6   0      +4.2           54       0     3,625     clean_checkout.rst
 26  viq_slice  03fdb55 clean checkout, PASS    +34.3   0      +11.2 (FF)     4        0     2,501     clean_checkout.rst
 26  viq_top    03fdb55 clean checkout, PASS    +47.0   0      +2.1 (SS)      39       0     3,660     clean_checkout.rst
+30  viq_top    \-      trial, chains by branch +56.5   0      +10.5 (FF)     47       0     \-        top_area.rst
+35  viq_top    \-      trial, density 0.42     +53.1   0      +12.3 (FF)     80       0     \-        top_area.rst
+40  viq_top    \-      trial, hold ECO         +76.4   0      +12.3 (FF)     92       0     \-        top_area.rst
+41  viq_top    \-      trial, delay cells      +81.8   0      +1.5 (FF)      391      0     \-        top_area.rst
+44  viq_top    \-      trial, committed        +70.1   0      +10.5 (FF)     391      0     \-        top_area.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
 
-Runs 15 to 24 are global routes made from the working tree before their
+Runs 27 to 44 are top layouts from the working tree on run 26's slice, made
+before their scripts were committed at af78764 and cde1917; the rows give
+the five that ``signoff run --only slack,clocks,electrical`` judged, and
+``top_area.rst`` lists them all. Runs 15 to 24 are global routes made from the working tree before their
 scripts were committed at d9718dc, each with the settings that its record
 names. Their WNS of 0 means no failing path, and their hold is the worst
 path of the flow's report. Slack in parentheses is synthesis's own estimate of the layout, not a timing

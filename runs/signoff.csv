@@ -25,16 +25,16 @@ viq_top,bench_issue_per_cycle,6
 viq_top,bench_load_from_ns,259.308
 viq_top,bench_load_to_ns,1729.31
 viq_top,bench_partial_issue_per_cycle,2
-viq_top,cell_area_um2,3660.34
+viq_top,cell_area_um2,3106.84
 viq_top,core_area_um2,52825.5
 viq_top,die_area_um2,55460.1
 viq_top,excepted_endpoints,164
 viq_top,exceptions,12
-viq_top,hold_slack_ns,0.002137
+viq_top,hold_slack_ns,0.010498
 viq_top,max_delays_ns,11.176
 viq_top,period_ns,1.176
-viq_top,power_mw,36.8218
-viq_top,setup_slack_ns,0.046974
+viq_top,power_mw,34.9706
+viq_top,setup_slack_ns,0.07006
 viq_top,synth_cells,14704
 viq_top,timed_endpoints,13048
-viq_top,wire_length_um,549437
+viq_top,wire_length_um,433057
