@@ -9,13 +9,15 @@ top's own logic on the spine between them, runs from one supply (``VDD``,
 behaviour at the ports is specified in Vilaine-IQ interface, and the
 floorplan and budgets are derived in Vilaine-IQ plan.
 
-Figures below name the run that made them (Vilaine-IQ runs). Layout figures
-of both levels come from run 26, the clean-checkout run of ``make signoff``
-at commit e660f31 with the layout scripts of 5b152db. Timing, clock and
-power figures that have not been taken again on run 26 keep the run that
-made them, run 13 for the slice and run 14 for the top. Both levels of run 26
-gave SIGNOFF PASS and every project script passed on them; their figures
-are in the README's table of targets and results.
+Figures below name the run that made them (Vilaine-IQ runs). Release 1.1
+is run 46, the clean-checkout run of ``make signoff`` at commit 79bae7b,
+whose layouts equal those of run 45 at cde1917. Both levels of run 46 gave
+SIGNOFF PASS and every project script passed on them; their figures are in
+the README's table of targets and results. The slice, the outline, the
+slice positions, the pin plan and the grid did not change from run 26
+(release 1.0). Figures below that still name run 26 (pin positions that
+follow the placement, wiring over the keep-outs) were not taken again on
+run 45.
 
 
 Outline and layers
@@ -234,11 +236,12 @@ the slices' registers behind their own trees (``scripts/port_clock.sh``).
 
 Every port budget counts from the mean arrival of its clock at the top's own
 registers. The chip's clock tree must therefore treat the ``clk`` pin as a
-sink whose registers lie about 472 ps (SS) behind it, and ``reg_clk`` as one
-about 105 ps behind it (sign-off of run 26), or the budgets below move by
-the difference. Inside the block, the top's and the slices' port registers
-lie within 21.8 ps of each other at SS and 24.7 ps at FF, against the 30 ps
-that the slice budgets allow (``scripts/port_clock.sh``, run 26).
+sink whose registers lie about 454 ps (SS) behind it, and ``reg_clk`` as one
+about 75 ps behind it (sign-off of run 45; 472 and 105 ps in run 26), or the
+budgets below move by the difference. Inside the block, the top's and the
+slices' port registers lie within 27.9 ps of each other at SS and 19.6 ps
+at FF, against the 30 ps that the slice budgets allow
+(``scripts/port_clock.sh``, run 45).
 
 The two clocks have no phase relation. The register port crosses between
 them only through two-flop synchronizers and held data, and every path
@@ -263,7 +266,7 @@ reset          domain       minimum length        func                          
 In ``scan_mode`` both synchronizers are bypassed and the tester drives the
 resets as clocked inputs. Their removal checks in ``shift`` are met by delay
 cells added on the routed database (seven on ``rst_n``, four on
-``reg_rst_n``, in runs 14 and 26). In flat timing of run 14 the worst
+``reg_rst_n``, in runs 14 and 26, seven and four on their nets in run 45). In flat timing of run 14 the worst
 removal slack in ``shift`` is +46.8 ps at SS and +22.1 ps at FF, both on
 ``reg_rst_n``.
 
@@ -317,35 +320,37 @@ ports                                                dir   clock       func     
 
 Each path from a slice to a top register or port is split between the two
 levels (Constraints, Slice port budgets). The slices' timing views are
-written from those budgets, and the top signs off with the views in place of
-the slices. Flat timing of both final netlists with their own parasitics
-(``scripts/flat_timing.sh``, runs 13 and 14) shows how far the views are
-from the whole. A positive difference means the views are pessimistic.
+written from those budgets, one corner a session, and the top signs off
+with the views in place of the slices. Flat timing of both final netlists
+with their own parasitics (``scripts/flat_timing.sh``, run 45, ``func``)
+shows how far the views are from the whole. A positive difference means
+the views are pessimistic.
 
 ================================================= ======= ======= ================ =========== ============
 paths                                             check   corner  top with views   flat        difference
 ================================================= ======= ======= ================ =========== ============
-between a top register and a slice register       setup   SS      +106.4 ps        +119.7 ps   +13.2 ps
-                                                  setup   FF      +556.8 ps        +560.0 ps   +3.1 ps
-                                                  hold    SS      +89.7 ps         +85.9 ps    -3.8 ps
-                                                  hold    FF      +41.5 ps         +40.2 ps    -1.3 ps
-between a slice register and a top port           setup   SS      +176.9 ps        +168.2 ps   -8.7 ps
-                                                  setup   FF      +354.9 ps        +348.9 ps   -6.0 ps
-                                                  hold    SS      +80.7 ps         +91.5 ps    +10.7 ps
-                                                  hold    FF      +28.7 ps         +30.9 ps    +2.2 ps
-inside the top                                    setup   SS      +91.0 ps         +83.2 ps    -7.8 ps
-                                                  setup   FF      +290.6 ps        +285.6 ps   -5.0 ps
-                                                  hold    FF      +6.0 ps          +6.0 ps     0
+between a top register and a slice register       setup   SS      +81.8 ps         +88.8 ps    +7.0 ps
+                                                  setup   FF      +562.2 ps        +565.2 ps   +3.1 ps
+                                                  hold    SS      +83.4 ps         +80.1 ps    -3.3 ps
+                                                  hold    FF      +45.9 ps         +44.5 ps    -1.4 ps
+between a slice register and a top port           setup   SS      +136.2 ps        +134.9 ps   -1.3 ps
+                                                  setup   FF      +337.7 ps        +333.6 ps   -4.1 ps
+                                                  hold    SS      +98.3 ps         +98.8 ps    +0.5 ps
+                                                  hold    FF      +26.7 ps         +31.2 ps    +4.5 ps
+inside the top                                    setup   SS      +70.1 ps         +70.4 ps    +0.3 ps
+                                                  setup   FF      +299.9 ps        +296.4 ps   -3.5 ps
+                                                  hold    SS      +24.9 ps         +23.0 ps    -1.9 ps
+                                                  hold    FF      +10.5 ps         +10.5 ps    0
 ================================================= ======= ======= ================ =========== ============
 
-At the boundary the views are pessimistic for setup by 13.2 ps and
-optimistic for hold by 3.8 ps at SS, and the slices' hold repair keeps 10
-ps in hand against that. The paths inside the top lose 7.8 ps in flat
-timing at SS because the mean arrival that the port budgets count from
-moves 8.1 ps later once the slices' registers are counted. Every check of
-flat timing of runs 13 and 14 passed in both modes at SS and FF, with the
-worst setup at +83.2 ps and the worst hold at +6.0 ps. Flat timing has not
-been taken on run 26.
+At the boundary the views are pessimistic for setup by 7.0 ps and
+optimistic for hold by 3.3 ps at SS, and the slices' hold repair keeps 10
+ps in hand against that. Paths from a slice to a top port lose up to 4.1 ps
+of setup at FF in flat timing. Every check of flat timing of run 45 passed
+in both modes at SS and FF, with the worst setup at +70.4 ps and the worst
+hold at +10.5 ps, inside the top at FF; inside the slices the worst hold is
++11.2 ps, as in the slice's own sign-off. Runs 13 and 14 gave differences
+of the same sign, up to 13.2 ps for setup at the boundary.
 
 
 Scan
@@ -360,26 +365,30 @@ held low.
 
 The synchronizer stages of the register port (two on ``clk``, two on
 ``reg_clk``) are plain flops and lie on no chain, so that shift never loads
-a crossing. The lengths below are those of the chains stitched in run 26,
-against those of run 14, which still had the stages on chains 16 to 18.
+a crossing. The lengths below are those of the chains stitched in runs 26
+and 45, against those of run 14, which still had the stages on chains 16 to
+18. Since run 45 the top's chains take the flops clock branch by clock
+branch, a branch being the flops behind one clock gate, so that a shift
+steps between flops of one branch of the tree.
 
-====================== ============ ====================================== =========== ===================
-chain                  clock        flops                                  run 14      run 26
-====================== ============ ====================================== =========== ===================
-2i (i = 0 to 7)        ``clk``      slice i, chain 0 (its west half)       1,340       1,340
-2i + 1                 ``clk``      slice i, chain 1 (its east half)       1,340       1,340
-16                     ``clk``      the top's upper half by height         1,094       1,093, inverting
-17                     ``clk``      the top's lower half by height         1,094       1,093, inverting
-18                     ``reg_clk``  every ``reg_clk`` flop of the top      40          38
-====================== ============ ====================================== =========== ===================
+====================== ============ ====================================== =========== ================ =================
+chain                  clock        flops (run 45)                         run 14      run 26           run 45
+====================== ============ ====================================== =========== ================ =================
+2i (i = 0 to 7)        ``clk``      slice i, chain 0 (its west half)       1,340       1,340            1,340
+2i + 1                 ``clk``      slice i, chain 1 (its east half)       1,340       1,340            1,340
+16                     ``clk``      the top's first half, branch by branch 1,094       1,093, inverting 1,093, inverting
+17                     ``clk``      the top's second half                  1,094       1,093, inverting 1,093, inverting
+18                     ``reg_clk``  every ``reg_clk`` flop of the top      40          38               38
+====================== ============ ====================================== =========== ================ =================
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The slice's chains
-start and end at its scan pins in the middle of its south edge, and the
-top's chains start and end on the west edge. Run 26 holds 23,664 scan flops
+start and end at its scan pins in the middle of its south edge. The top's
+chains start and end at their ports on the west edge, and since run 45 run
+along the spine between them. Runs 26 and 45 hold 23,664 scan flops
 (21,440 in the slices' 16 chains, 2,224 in the top's three). Chains 16 and
 17 hold an odd number of flops, so each returns the complement of what was
 shifted in, and the other 17 chains return it unchanged. Every chain shifted
-intact in simulation (``scripts/scan_shift.sh``) on run 26. The longest chain takes 1,340 shift cycles, 13.4
+intact in simulation (``scripts/scan_shift.sh``) on runs 26 and 45. The longest chain takes 1,340 shift cycles, 13.4
 us at 100 MHz. The reset synchronizers are not scan flops either.
 ``scan_en`` also drives the test enable of every clock gate, so shift
 reaches every scan flop.
@@ -421,21 +430,22 @@ top     M9         1.6, pairs on 8.0 (2.4 spacing)         north-south          
 The requirement of 3% static drop per rail at 1.25 times full-load power is
 2.4% at full-load power, shared as 1.8% in the top and 0.6% in the slice,
 because the drops of the two grids add at a slice's cells (Vilaine-IQ plan,
-Power). Full-load standard-cell power is 39.61 mW, of which 27.84 mW is in
-the eight slices and 3.49 mW in the largest one (``scripts/power_ratio.sh``,
-run 14).
+Power). Full-load standard-cell power is 39.48 mW, of which 28.24 mW is in
+the eight slices and 3.54 mW in the largest one (``scripts/power_ratio.sh``,
+run 45).
 
 ====================================== ================ ================ ================ ==================================
 drop, worst rail                       slice            top              whole            source
 ====================================== ================ ================ ================ ==================================
 share at full-load power               0.6%             1.8%             2.4%
-at full-load power                     0.196%           0.779%                            sign-off ``ir``, runs 13 and 14
+at full-load power                     0.231%           0.810%                            sign-off ``ir``, run 45
 limit at 1.25 times full-load power                                      3%
-at 1.25 times full-load power          0.27%            1.10%            1.37%            ``scripts/ir_map.sh``, runs 13, 14
+at 1.25 times full-load power          0.33%            1.14%            1.47%            ``scripts/ir_map.sh``, run 45
 ====================================== ================ ================ ================ ==================================
 
-The top's worst drop in the sign-off solve of run 14 lies on ``VDD`` under
-a clock buffer in the spine, at x = 191.7 um and y = 100.2 um.
+The top's worst drop in the sign-off solve of run 45 lies on ``VDD`` under
+a cell in the middle of the spine, at x = 165.5 um and y = 96.9 um, where
+the top's logic is densest.
 
 
 Hand-off
@@ -476,15 +486,20 @@ hand.
 Open items
 ----------
 
-* Both levels gave SIGNOFF PASS with ``--release`` on run 26's build. The
+* Both levels gave SIGNOFF PASS with ``--release`` on run 46's build. The
   items below stand open as the project's own rows in ``signoff/pending``.
 * Global routing leaves both levels over the router's reserved capacity
-  before detailed routing (run 26): the top by 39 tracks on 39 gcell edges,
-  all horizontal and in the spine between x = 128 and 217 um, and the slice
-  by 4 tracks at the two south corners of its keep-out, whose gcells the
-  keep-out partly covers. Every such edge has free tracks, and detailed
-  routing closed both levels with no violation. The item stands in
-  ``signoff/pending``.
+  before detailed routing (run 45): the top by 391 tracks on 330 gcell
+  edges, all horizontal and in the middle of the spine between x = 140 and
+  240 um, where the placement density of 0.42 gathers the top's logic, and
+  the slice by 4 tracks at the two south corners of its keep-out, whose
+  gcells the keep-out partly covers. Detailed routing closed both levels
+  with no violation. At a density of 0.32 the top left 39 to 58 tracks, for
+  about 1,000 more cells. The item stands in ``signoff/pending``.
+* The dispatch registers' root clock gate ``u_d0_gate`` stays open at idle,
+  because its enable holds ``disp_ready[0]``. Its branch draws 0.204 mW, 0.52%
+  of full-load power (run 45), and closing it would put the ``disp_valid``
+  port on a root gate's enable.
 * Four mutants survive, listed with their reasons in ``signoff/pending``.
   In the top, the scrub arbiter's serve bit 2 inverted only delays each
   scrub answer by 4 cycles, inside the specified detection time. In the
@@ -494,10 +509,6 @@ Open items
   equivalent in every reachable state, and the write term of its watchdog
   clear is believed never to act, because only invalid entries are written.
   Both are argued, not proven.
-* The slices' timing views were compared with flat timing only on runs 13
-  and 14 (Port budgets). Until flat timing is taken again on run 26, the
-  views' pessimism for setup (13.2 ps at SS) and optimism for hold (3.8 ps
-  at SS) at the boundary are those of runs 13 and 14.
 * No path is kept for the monitor's own connections. M6 and M7 above each
   keep-out carry the slice's and the top's wiring, and M1 to M5 round the
   square are the slice's.

@@ -130,24 +130,27 @@ Size
 The plan's estimates were about 20,000 cells a slice, 13,000 for the top's
 own logic and 173,000 in all. ``ENTRIES`` is 26, the largest that the
 specification allows, because every smaller value lies further below the
-slice's estimate. The routed layouts of the clean-checkout run (Vilaine-IQ
-runs, run 26) count standard cells without taps, fill and decoupling cells.
+slice's estimate. The routed layouts of the clean-checkout run of release
+1.1 (Vilaine-IQ runs, run 46) count standard cells without taps, fill and
+decoupling cells.
 
 =============== ============ ================== ========== ================
 level           synthesis    placed and routed  estimate   routed/estimate
 =============== ============ ================== ========== ================
 ``viq_slice``   13,772       16,406             20,000     82%
-``viq_top``     14,704       29,020             13,000     223%
+``viq_top``     14,704       21,970             13,000     169%
 eight slices    110,176      131,248            160,000    82%
-whole block     124,880      160,268            173,000    93%
+whole block     124,880      153,218            173,000    89%
 =============== ============ ================== ========== ================
 
-The top's layout holds about twice its synthesized count because its wires
-are long: placement buffers every wire along the 320 um spine and across the
-slices for slew and capacitance (8,647 buffers named by that repair), and
-hold repair adds 3,802 more. The slice grows by a fifth with its clock tree,
-timing repair and hold buffers.
-
+The top's layout holds half again its synthesized count because its wires
+are long. Of the 7,325 cells that layout adds, about 1,150 are port
+buffers, about 5,200 repeat or speed up the nets along the 320 um spine and across
+to the slices, 690 pad hold on the routed top, and 233 build the clock tree
+(Vilaine-IQ runs, top-level area, power and hold recovery). Release 1.0 held
+29,020, with 3,802 hold cells and the repairs that timed placement kept.
+The slice grows by a fifth with its clock tree, timing repair and hold
+buffers.
 
 Floorplan
 ---------
@@ -272,14 +275,17 @@ empty slices are gated and their tag-match arrays are isolated from the
 wakeup broadcast.
 
 The table below is written by ``scripts/power_ratio.sh`` from the final
-netlists of run 26 (Vilaine-IQ runs, run 26, commit e660f31), simulated with
+netlists of run 45, whose layouts equal those of run 46 (Vilaine-IQ runs,
+top-level area, power and hold recovery, commit cde1917), simulated with
 each bench run's activity and analysed at the typical corner, in mW with the
 ratio to full load in parentheses. Ops written into the slices stand for
 dispatched ops, since each dispatched op is written into exactly one slice
 two cycles after its transfer. The dispatch register's root gate
 (``u_d0_gate``) stays open at idle, because its enable holds
-``disp_ready[0]``, so the top's clock power at idle is 41% of its full-load
-figure. Idle is 5.98% and partial load 28.91% of full load.
+``disp_ready[0]``. Its branch draws 0.204 mW at idle in run 45, 0.52% of
+full-load power (``scripts/gate_power.tcl``), and closing it would need the ``disp_valid`` port on a
+root gate's enable, so it stays open. Idle is 5.72% and partial load 28.56%
+of full load.
 
 ================================== ====================== ========================= ==========================
 item                               idle                   partial                   full load
@@ -303,23 +309,23 @@ root gate enable, ``u_write_gate`` 0.0%                   100.0%                
 root gate enable, ``u_board_gate`` 0.0%                   100.0%                    100.0%
 register toggles per cycle, top    0.77%                  4.16%                     15.04%
 register toggles per cycle, slices 0.00%                  0.40%                     1.39%
-top, clock (mW)                    0.980 (40.7%)          1.661 (69.0%)             2.407
-top, sequential (mW)               0.674 (27.4%)          1.393 (56.6%)             2.461
-top, combinational (mW)            0.375 (4.4%)           2.641 (31.2%)             8.467
-top, leakage (mW)                  0.073 (138.1%)         0.067 (125.9%)            0.053
-top, total (mW)                    2.102 (15.7%)          5.762 (43.0%)             13.389
-slices, clock (mW)                 0.222 (3.1%)           2.006 (27.7%)             7.243
+top, clock (mW)                    0.903 (42.4%)          1.562 (73.3%)             2.131
+top, sequential (mW)               0.677 (23.4%)          1.518 (52.6%)             2.887
+top, combinational (mW)            0.260 (4.2%)           1.893 (30.6%)             6.194
+top, leakage (mW)                  0.033 (128.3%)         0.031 (119.5%)            0.026
+top, total (mW)                    1.872 (16.7%)          5.003 (44.5%)             11.238
+slices, clock (mW)                 0.222 (3.1%)           2.005 (27.7%)             7.242
 slices, sequential (mW)            0.008 (0.1%)           1.927 (26.9%)             7.157
-slices, combinational (mW)         0.000 (0.0%)           2.185 (16.0%)             13.694
-slices, leakage (mW)               0.155 (106.4%)         0.154 (105.8%)            0.146
-slices, total (mW)                 0.386 (1.4%)           6.273 (22.2%)             28.239
-both levels (mW)                   2.488 (5.98%)          12.034 (28.91%)           41.627
+slices, combinational (mW)         0.000 (0.0%)           2.187 (16.0%)             13.697
+slices, leakage (mW)               0.155 (106.4%)         0.154 (105.7%)            0.146
+slices, total (mW)                 0.385 (1.4%)           6.273 (22.2%)             28.242
+both levels (mW)                   2.258 (5.72%)          11.277 (28.56%)           39.479
 budget, ratio to full load         at most 15%            at most 35%
 ================================== ====================== ========================= ==========================
 
-The static drop at 1.25 times full load, from the sign-off solves of run 26
-scaled by ``scripts/ir_map.sh``, is 1.34% on VDD and 1.21% on VSS for both
-levels together against 3% (top 1.01% and 0.93%, slice 0.33% and 0.29%).
+The static drop at 1.25 times full load, from the sign-off solves of run 45
+scaled by ``scripts/ir_map.sh``, is 1.47% on VDD and 1.35% on VSS for both
+levels together against 3% (top 1.14% and 1.06%, slice 0.33% and 0.29%).
 The maps of the top's two rails, with each slice at its feed point, and of
 the slice's VDD are ``doc/images/top_VDD.png``, ``top_VSS.png`` and
 ``slice_VDD.png``.

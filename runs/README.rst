@@ -43,6 +43,10 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 40  viq_top    \-      trial, hold ECO         +76.4   0      +12.3 (FF)     92       0     \-        top_area.rst
 41  viq_top    \-      trial, delay cells      +81.8   0      +1.5 (FF)      391      0     \-        top_area.rst
 44  viq_top    \-      trial, committed        +70.1   0      +10.5 (FF)     391      0     \-        top_area.rst
+45  viq_slice  cde1917 clean checkout, PASS    +34.3   0      +11.2 (FF)     4        0     2,501     top_area.rst
+45  viq_top    cde1917 clean checkout, record  +70.1   0      +10.5 (FF)     391      0     3,107     top_area.rst
+46  viq_slice  79bae7b release 1.1, PASS       +34.3   0      +11.2 (FF)     4        0     2,501     top_area.rst
+46  viq_top    79bae7b release 1.1, PASS       +70.1   0      +10.5 (FF)     391      0     3,107     top_area.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
 
 Runs 27 to 44 are top layouts from the working tree on run 26's slice, made

@@ -53,16 +53,16 @@ They were sized on the platform's wire estimate (32 ohm and 0.17 fF a
 micron) while the routed nets ran mostly on M4 to M7. A few nets of the
 largest classes, as routed:
 
-==================== ===== ============================================= ==============
+==================== ===== ============================================= ==================
 net                  loads routed length by layer (um)                   added cells
-==================== ===== ============================================= ==============
+==================== ===== ============================================= ==================
 ``disp_op[338]``     1     85: M7 68, M6 5, M2 5, M3 4, M5 2             12 BUFx2
 ``disp_op[423]``     1     84: M7 70, M2 7, M3 5, M4 1, M6 1             11 BUFx2, 1 BUFx4
 write bus net        1     225: M4 135, M2 53, M3 17, M6 11, M5 6, M7 3  10 BUFx2, 1 BUFx3
-wakeup net           45    560: M6 259, M4 122, M5 79, M3 45, M7 40      15 buffers, inverters
+wakeup net           45    560: M6 259, M4 122, M5 79, M3 45, M7 40      15 repeaters
 status net           2     261: M4 159, M2 42, M6 34, M5 14, M3 12       13 buffers
-``scan_en``          2,330 4,846, three quarters on M2 to M4           248 buffers
-==================== ===== ============================================= ==============
+``scan_en``          2,330 4,846, three quarters on M2 to M4             248 buffers
+==================== ===== ============================================= ==================
 
 A dispatch input crosses 85 um from its pin to its register and took 11
 or 12 cells, most of them hold cells. With the trial repairs dropped
@@ -130,9 +130,9 @@ the last global route before detailed routing, and, for the candidates, by
 ``signoff run --only slack,clocks,electrical``. Each layout takes about two
 minutes on four threads, so a change was judged on its final database.
 
-===== ========================================================== ====== ===== ======== ==============
-trial change (cumulative unless said)                              cells  hold  overflow sign-off hold
-===== ========================================================== ====== ===== ======== ==============
+===== =========================================================== ====== ===== ======== =============
+trial change (cumulative unless said)                             cells  hold  overflow sign-off hold
+===== =========================================================== ====== ===== ======== =============
 26    release 1.0, reproduced bit for bit                         29,020 3,802 39       +2.1
 27    timed placement keeps no trial repairs                      26,299 4,184 172      \-
 28    27, delay cells free in the repair after the tree           26,109 3,966 195      \-
@@ -152,7 +152,7 @@ trial change (cumulative unless said)                              cells  hold  
 42    41 at density 0.38                                          22,768 907   165      \-
 43    41 at density 0.32                                          22,958 807   58       \-
 44    41, clk inputs held 10 ps longer in that repair (committed) 21,970 690   391      +10.5
-===== ========================================================== ====== ===== ======== ==============
+===== =========================================================== ====== ===== ======== =============
 
 What decided each step:
 
@@ -270,7 +270,11 @@ the branch below ``u_d0_gate`` drew 0.197 mW: 25 buffers and inverters
 0.022 mW. That is 9.4% of the top's idle power (2.102 mW) and 0.47% of
 full-load power, so idle would be 5.50% instead of 5.98% of full load with
 the branch stopped. The closed ``u_write_gate`` and ``u_board_gate``
-branches draw about 0.001 mW each.
+branches draw about 0.001 mW each. On run 45's netlists and idle activity
+the branch draws 0.204 mW (27 buffers and inverters 0.183 mW, the gate
+0.003 mW, the lane gates' clock pins 0.018 mW), 10.9% of the top's idle
+power (1.872 mW) and 0.52% of full-load power, so idle would be 5.20%
+instead of 5.72%.
 
 The gate's enable is ``disp_ready[0]``, a register, which is high whenever
 the queue has room. Closing it at idle needs the valid of a transfer,
@@ -280,3 +284,18 @@ registered valid would open the gate a cycle late and lose the first group
 after idle. Against the 15% budget the saving is not worth an exception to
 that rule or a change of the port's timing, so the RTL is unchanged and the
 gate stays open at idle.
+
+
+Run 46: release 1.1
+-------------------
+
+A clean clone of 79bae7b, which holds run 45's record, ran ``make signoff``
+from an empty build folder. Both layouts equalled run 45's byte for byte,
+and both levels passed with the record compared::
+
+    SIGNOFF PASS viq_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS viq_top: 31 passed; not applicable: frozen, antenna, faults
+
+``signoff run --release`` then passed on each level in that build, each
+with its own output folder. The project's scripts ran in the same
+``make signoff`` and passed, with the figures of run 45 above.
