@@ -275,9 +275,13 @@ address   name             access reset   fields
 0x04      ``ERR_COUNT``    RO     0       15:0 errors after the first, saturating at 0xFFFF
 0x05      ``INJECT``       RW     0       2:0 kind, 6:4 slice; cleared by hardware when the slice has taken it
 0x06      ``STATUS``       RO     0       0 ``flush_req``, 1 drain under way, 15:8 slice i holds at least one op
+0x07      ``ERR_KINDS``    RO     0       7:1 bit k is set when an error of kind k is taken (revision B only)
 ========= ================ ====== ======= =====================================================================
 
 Unlisted addresses read as zero and ignore writes, and are acknowledged.
+Release 1.1 (revision A) has no ``ERR_KINDS``: there 0x07 is unlisted, reads
+as zero and ignores writes. Revision B is described under `Error kinds
+record (revision B)`_.
 Unlisted bits read as zero. In ``ERR_LOG``, the slice and entry fields are
 zero for kinds 1, 2 and 5, and ``rob_id`` is zero for kinds 2 and 5. For kind
 1 the slice field is zero and ``rob_id`` is the op's.
@@ -330,6 +334,52 @@ two errors in one cycle                                   the lower kind is logg
 When the write to ``ERR_LOG`` meets several errors in one cycle, the log is
 cleared first. The first of those errors, ranked as for two errors in one
 cycle, is logged and ``ERR_COUNT`` counts the others.
+
+Revision B adds the cases of ``ERR_KINDS``. In this table a cycle is the one
+in which the error unit takes the error, which is the cycle in which the log
+or the count takes it.
+
+========================================================= ===========================================================
+case                                                      outcome in ``ERR_KINDS``
+========================================================= ===========================================================
+a read whose access is performed in the cycle in which an the read returns the register without that error's bit,
+error is taken                                            as it does ``ERR_LOG`` and ``ERR_COUNT``; the next read
+                                                          has it
+a write to ``ERR_LOG`` and an error taken one cycle       the error's bit is set and then cleared by the write; the
+before it                                                 register reads zero, as the log and count do
+a write to ``ERR_LOG`` and an error taken in the same     cleared first, then the error's bit is set, as the error
+cycle                                                     is logged in the cleared log
+two or more errors in one cycle                           the bit of every kind among them is set, the logged one
+                                                          and the counted ones alike
+an error while a flush is under way, or in the cycle of   its bit is set, as it is counted
+``flush_ack``
+the count error of a drain that outlasts its limit        bit 5 is set
+``rst_n`` alone                                           cleared
+``reg_rst_n`` alone                                       unchanged
+a write to 0x07                                           acknowledged and ignored
+========================================================= ===========================================================
+
+
+Error kinds record (revision B)
+-------------------------------
+
+``ERR_LOG`` keeps only the first error after a clear, and ``ERR_COUNT`` only
+counts the rest. Revision B adds the read-only register ``ERR_KINDS`` at 0x07,
+which records every kind of error taken since the last clear. Bit k (7:1) is
+set in the cycle in which an error of kind k is logged in ``ERR_LOG`` or
+counted in ``ERR_COUNT``, so every error sets its bit: the second of two
+errors in one cycle, errors during a flush and in the ``flush_ack`` cycle,
+and the drain time-out's count error. Bit 0 and bits 31:8 read as zero.
+
+A write to ``ERR_LOG`` clears ``ERR_KINDS`` with the log and the count. An
+error taken in the cycle of that write is recorded after the clear, as the
+log does, so its bit is set. ``rst_n`` clears the register and ``reg_rst_n``
+alone does not. A write to 0x07 is acknowledged and ignored.
+
+A read returns the register as it stands in the ``clk`` cycle in which the
+access is performed. An error taken in that cycle is not yet included, and
+appears at the next read, in the same way as for ``ERR_LOG`` and
+``ERR_COUNT``.
 
 
 Resets
