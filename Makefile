@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/top.mk
 include tools/handoff.mk
+include tools/revb.mk
 
 # the own scripts read the platform from the environment
 export FLOW_HOME

@@ -1,0 +1,426 @@
+# Revision B on the routed release 1.1 top. The cells that the new netlist
+# needs beyond the old one (eco_cone.py) are created, the changed registers
+# are rewired to them and the logic they leave without a load is removed.
+# Every cell of the start database stays where it is: new cells are placed
+# around locked neighbours, and only the nets that changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design revb_start.odb revb_start.sdc
+source $::env(ECO_CONE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set start_insts [lmap inst [$block getInsts] {$inst getName}]
+
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+# a net of the cone: new, an existing cell's output, or a port
+proc cone_net {reference} {
+  set block [ord::get_db_block]
+  switch [lindex $reference 0] {
+    new {
+      set net [$block findNet [lindex $reference 1]]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [lindex $reference 1]]
+      }
+      return $net
+    }
+    pin {
+      lassign $reference kind inst_name pin net_name
+      set inst [find_inst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        return [[$inst findITerm $pin] getNet]
+      }
+      set net [find_net $net_name]
+      if {$net eq "NULL"} {
+        error "eco: the start database has neither $inst_name/$pin nor net $net_name"
+      }
+      return $net
+    }
+    port {
+      # past the port's input buffer, whose input net is kept as it is
+      set net [[$block findBTerm [lindex $reference 1]] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+          }
+        }
+      }
+      return $net
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+proc join_pin {inst pin reference} {
+  set net [cone_net $reference]
+  if {[catch {[$inst findITerm $pin] connect $net} message]} {
+    error "eco: [$inst getName]/$pin to [$net getName] ($reference): $message"
+  }
+}
+
+# the clock source behind a clock pin, through the tree's buffers
+proc clock_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|CLKBUF|INV|HB)} [$master getName]]} {
+      return [[$driver getInst] getName]
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return none
+    }
+    set net $input
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# new registers, as the scan twins that the floorplan gives every flop
+set new_insts {}
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name cell pins
+  if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $cell -> drive vt]} {
+    error "eco: no scan twin for $cell"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin reference} $pins {
+    if {$pin ne "CLK"} {
+      join_pin $inst $pin $reference
+    }
+  }
+  dict set new_registers [$inst getName] [lindex [dict get $pins CLK] 1]
+  lappend new_insts $inst
+}
+
+# copied cells
+foreach entry $eco_cells {
+  lassign $entry name cell pins origin
+  set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+  dict for {pin reference} $pins {
+    join_pin $inst $pin $reference
+  }
+  lappend new_insts $inst
+}
+
+# changed registers take the new logic
+set released {}
+set rewired {}
+foreach entry $eco_rewired {
+  lassign $entry name pin reference
+  set iterm [[find_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [cone_net $reference]
+  lappend rewired [[$iterm getNet] getName]
+  if {$old ne "NULL"} {
+    lappend released $old
+  }
+}
+
+# logic left without a load goes, back to the registers and ports
+set removed {}
+set touched {}
+proc remove_unloaded {net} {
+  upvar #0 removed removed touched touched
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      return
+    }
+    # a cell with a second output that still has loads stays
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {![$iterm isOutputSignal] || $other eq "NULL" || $other eq $net} {
+        continue
+      }
+      foreach load [$other getITerms] {
+        if {[$load isInputSignal]} {
+          return
+        }
+      }
+      if {[llength [$other getBTerms]] > 0} {
+        return
+      }
+    }
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    lappend touched [$input getName]
+    remove_unloaded $input
+  }
+}
+foreach net [lsort -unique $released] {
+  remove_unloaded $net
+}
+set touched [lsort -unique $touched]
+puts "eco: [llength $new_insts] cells added, [llength $removed] removed, [llength $eco_rewired] register inputs rewired"
+
+# New cells start at the centre of what they connect to; cells that connect
+# only to new cells follow in later passes.
+set places [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $places [$neighbour getName]]} {
+          lassign [dict get $places [$neighbour getName]] x y
+        } elseif {[$neighbour isPlaced] && [lsearch -exact $new_insts $neighbour] < 0} {
+          lassign [centre $neighbour] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set places [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $places [$inst getName]]} {
+    error "eco: no place for [$inst getName]"
+  }
+  $inst setLocation {*}[dict get $places [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+
+# The new flops join the tree on the leaf net of the nearest flop that the
+# same clock reaches ungated, as synthesis left them, at most three on one
+# leaf so that no leaf's load and delay grow much.
+set clock_nets {}
+set sinks_added [dict create]
+dict for {name source} $new_registers {
+  set inst [find_inst $name]
+  lassign [centre $inst] x y
+  set best ""
+  set distance 1e30
+  foreach other [$block getInsts] {
+    if {![string match SDFH* [[$other getMaster] getName]] || [lsearch -exact $new_insts $other] >= 0} {
+      continue
+    }
+    lassign [centre $other] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    set leaf [[$other findITerm CLK] getNet]
+    if {[dict exists $sinks_added [$leaf getName]] && [dict get $sinks_added [$leaf getName]] >= 3} {
+      continue
+    }
+    if {$d < $distance && [clock_source $leaf] eq $source} {
+      set best $other
+      set distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no flop on the ungated $source near $name"
+  }
+  set net [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $net
+  dict incr sinks_added [$net getName]
+  lappend clock_nets [$net getName]
+  puts [format "eco clock: %s on %s, beside %s at %.1f um" $name [$net getName] [$best getName] [expr {$distance / $micron}]]
+}
+
+# Scan: the new flops join the chain of the error unit at the link nearest
+# to them, so that the chain keeps its ports and its length grows by their
+# number.
+set xs {}
+set ys {}
+foreach name [dict keys $new_registers] {
+  lassign [centre [find_inst $name]] x y
+  lappend xs $x
+  lappend ys $y
+}
+set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+set link ""
+set distance 1e30
+foreach inst $start_insts {
+  if {![string match u_error.* $inst]} {
+    continue
+  }
+  set flop [find_inst $inst]
+  if {$flop eq "NULL" || ![string match SDFH* [[$flop getMaster] getName]]} {
+    continue
+  }
+  set output [[$flop findITerm QN] getNet]
+  set next ""
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    continue
+  }
+  lassign [centre $flop] x y
+  set d [expr {abs($x - $cx) + abs($y - $cy)}]
+  if {$d < $distance} {
+    set link [list $flop $next]
+    set distance $d
+  }
+}
+if {$link eq ""} {
+  error "eco: no scan link in the error unit"
+}
+lassign $link previous following
+set scan_enable [[$following findITerm SE] getNet]
+set chain_nets [list [[$previous findITerm QN] getNet]]
+set remaining [dict keys $new_registers]
+set last $previous
+while {[llength $remaining] > 0} {
+  lassign [centre $last] x y
+  set nearest ""
+  set distance 1e30
+  foreach name $remaining {
+    lassign [centre [find_inst $name]] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$d < $distance} {
+      set nearest $name
+      set distance $d
+    }
+  }
+  set flop [find_inst $nearest]
+  [$flop findITerm SI] connect [[$last findITerm QN] getNet]
+  [$flop findITerm SE] connect $scan_enable
+  set last $flop
+  set remaining [lsearch -all -inline -not -exact $remaining $nearest]
+}
+set following_input [$following findITerm SI]
+$following_input disconnect
+$following_input connect [[$last findITerm QN] getNet]
+lappend chain_nets [[$last findITerm QN] getNet] $scan_enable
+puts "eco scan: [dict size $new_registers] flops between [$previous getName] and [$following getName]"
+
+# legal places for the new cells, with every start cell locked
+remove_fillers
+set statuses [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    dict set locations [$inst getName] [$inst getLocation]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+set moved 0
+dict for {name status} $statuses {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus $status
+  if {[$inst getLocation] ne [dict get $locations $name]} {
+    incr moved
+  }
+}
+puts "eco: $moved start cells moved by legalizing"
+
+# every net of a new cell, and those that lost a pin
+set nets $touched
+lappend nets {*}$rewired {*}$clock_nets
+foreach net $chain_nets {
+  lappend nets [$net getName]
+}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+}
+set nets [lsort -unique $nets]
+global_route -start_incremental
+foreach name $nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $nets] nets routed again"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_revb_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set report [open $::env(RESULTS_DIR)/revb_changes.txt w]
+puts $report "added [lmap inst $new_insts {$inst getName}]"
+puts $report "removed $removed"
+puts $report "rerouted $nets"
+close $report
+write_db $::env(RESULTS_DIR)/5_1_revb.odb
