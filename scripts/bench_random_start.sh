@@ -1,15 +1,23 @@
 #!/bin/sh
 # Every testbench run from random start states of viq_top, two seeds each.
-# usage: scripts/bench_random_start.sh [SEED ...]   (from the repository root)
+# usage: scripts/bench_random_start.sh [--source ROOT] [SEED ...]   (from the repository root; ROOT
+# holds rtl/, model/ and tb/ and defaults to the checkout)
 set -eu
 
+root=.
+if [ "${1:-}" = --source ]; then
+  root=$2
+  shift 2
+fi
+test -d "$root/rtl" -a -f "$root/model/viq_model.sv" -a -f "$root/tb/viq_tb.sv" \
+  || { echo "random-start runs FAILED: no rtl/, model/ or tb/ under $root"; exit 1; }
 seeds="${*:-3 8}"
-out=build/tb/random_start
+out=build/tb/random_start/$( [ "$root" = . ] && echo checkout || echo "$root" | tr -c 'A-Za-z0-9_\n' '_')
 mkdir -p "$out"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
-set -- rtl/viq_pkg.sv rtl/viq_clock_gate.sv rtl/viq_sync.sv rtl/viq_reset_sync.sv \
-  rtl/viq_slice*.sv rtl/viq_top*.sv "$cells" model/viq_model.sv tb/viq_tb_pkg.sv tb/viq_tb.sv
+set -- "$root"/rtl/viq_pkg.sv "$root"/rtl/viq_clock_gate.sv "$root"/rtl/viq_sync.sv "$root"/rtl/viq_reset_sync.sv \
+  "$root"/rtl/viq_slice*.sv "$root"/rtl/viq_top*.sv "$cells" "$root"/model/viq_model.sv "$root"/tb/viq_tb_pkg.sv "$root"/tb/viq_tb.sv
 
 failed=0
 for seed in $seeds; do

@@ -1,18 +1,20 @@
 #!/bin/sh
 # Four-state reset check of viq_top: no control output is unknown after both resets.
-# usage: scripts/four_state.sh [RTL_DIR]   (from the repository root)
+# usage: scripts/four_state.sh [SOURCE_ROOT]   (from the repository root; the sources default to the checkout's)
 set -eu
 
-rtl=${1:-rtl}
+root=${1:-.}
+rtl=$root/rtl
+test -d "$rtl" -a -f "$root/tb/viq_four_state_tb.sv" || { echo "four-state check FAILED: no rtl/ or tb/ under $root"; exit 1; }
 out=build/tb/four_state
 mkdir -p "$out"
-log="$out/$(basename "$rtl").log"
+log="$out/$( [ "$root" = . ] && echo checkout || echo "$root" | tr -c 'A-Za-z0-9_\n' '_').log"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 status=0
 tools/sim.sh "$log" viq_four_state_tb \
   "$rtl/viq_pkg.sv" "$rtl/viq_clock_gate.sv" "$rtl/viq_sync.sv" "$rtl/viq_reset_sync.sv" \
-  "$rtl"/viq_slice*.sv "$rtl"/viq_top*.sv "$cells" tb/viq_four_state_tb.sv || status=$?
+  "$rtl"/viq_slice*.sv "$rtl"/viq_top*.sv "$cells" "$root/tb/viq_four_state_tb.sv" || status=$?
 
 # each unknown output with its first time and number of cycles
 awk '/ is [01xz]+ at / { for (i = 1; i < NF; i++) if ($(i + 1) == "is") name = $i
