@@ -21,6 +21,17 @@ top_HANDOFF_GDS = $(TOP_GDS)
 top_HANDOFF_LIBS = $(SLOW_LIBS) $(slice_DIR)/viq_slice_slow.lib
 top_HANDOFF_VIEWS =
 
+# revision B: the top after its ECO, beside release 1.1's
+revb_TOP = $(top_TOP)
+revb_HANDOFF_ODB = $(REVB_RESULTS)/6_final.odb
+revb_HANDOFF_GDS = $(REVB_GDS)
+revb_HANDOFF_LIBS = $(top_HANDOFF_LIBS)
+revb_HANDOFF_VIEWS =
+
+slice_HANDOFF_NAME = $(slice_TOP)
+top_HANDOFF_NAME = $(top_TOP)
+revb_HANDOFF_NAME = $(top_TOP)_revb
+
 # Each level is written into a fresh folder and moved in whole, so that a
 # failed step never leaves a partial set beside a good one. The SPEF of each
 # corner is the sign-off run's own, which its timing was judged on, and every
@@ -29,46 +40,46 @@ define handoff_rules
 .PHONY: handoff-$(1)
 handoff-$(1):
 	@for file in $$($(1)_HANDOFF_ODB) $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_LIBS) \
-	  $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/SS.spef $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/TT.spef $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/FF.spef; do \
+	  $$(HANDOFF_SIGNOFF)/$$($(1)_HANDOFF_NAME)/parasitics/SS.spef $$(HANDOFF_SIGNOFF)/$$($(1)_HANDOFF_NAME)/parasitics/TT.spef $$(HANDOFF_SIGNOFF)/$$($(1)_HANDOFF_NAME)/parasitics/FF.spef; do \
 	  test -s $$$$file || { echo "handoff $(1): $$$$file is missing, build the layout first"; exit 1; }; done
-	rm -rf $(HANDOFF_DIR)/$$($(1)_TOP).new && mkdir -p $(HANDOFF_DIR)/$$($(1)_TOP).new/logs
-	cp $$($(1)_HANDOFF_ODB) $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP).odb
-	cp $$($(1)_HANDOFF_GDS) $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP).gds
-	HANDOFF_ODB=$$($(1)_HANDOFF_ODB) HANDOFF_DEF=$(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP).def \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP).v \
-	  $(HANDOFF_RUN) flow/common/handoff_layout.tcl > $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/layout.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/layout.log; exit 1; }
-	@grep -h "^handoff" $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/layout.log
-	cp $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/SS.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_slow.spef
-	cp $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/TT.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_typical.spef
-	cp $$(HANDOFF_SIGNOFF)/$$($(1)_TOP)/parasitics/FF.spef $(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_fast.spef
+	rm -rf $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new && mkdir -p $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/logs
+	cp $$($(1)_HANDOFF_ODB) $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME).odb
+	cp $$($(1)_HANDOFF_GDS) $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME).gds
+	HANDOFF_ODB=$$($(1)_HANDOFF_ODB) HANDOFF_DEF=$(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME).def \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME).v \
+	  $(HANDOFF_RUN) flow/common/handoff_layout.tcl > $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/logs/layout.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/logs/layout.log; exit 1; }
+	@grep -h "^handoff" $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/logs/layout.log
+	cp $$(HANDOFF_SIGNOFF)/$$($(1)_HANDOFF_NAME)/parasitics/SS.spef $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME)_slow.spef
+	cp $$(HANDOFF_SIGNOFF)/$$($(1)_HANDOFF_NAME)/parasitics/TT.spef $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME)_typical.spef
+	cp $$(HANDOFF_SIGNOFF)/$$($(1)_HANDOFF_NAME)/parasitics/FF.spef $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME)_fast.spef
 	for mode in func shift; do \
 	  if [ $$$$mode = func ]; then sdc=constraints/$$($(1)_TOP).sdc; else sdc=constraints/$$($(1)_TOP)_shift.sdc; fi; \
 	  HANDOFF_ODB=$$($(1)_HANDOFF_ODB) HANDOFF_LIBS='$$($(1)_HANDOFF_LIBS)' HANDOFF_MODE=$$$$mode \
-	    HANDOFF_MODE_SDC=$$$$sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_slow.spef \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/$$($(1)_TOP).new/$$($(1)_TOP)_$$$$mode.sdc \
-	    $(HANDOFF_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/sdc_$$$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/sdc_$$$$mode.log; exit 1; }; \
-	  grep -h "^handoff" $(HANDOFF_DIR)/$$($(1)_TOP).new/logs/sdc_$$$$mode.log; \
+	    HANDOFF_MODE_SDC=$$$$sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME)_slow.spef \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/$$($(1)_HANDOFF_NAME)_$$$$mode.sdc \
+	    $(HANDOFF_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/logs/sdc_$$$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/logs/sdc_$$$$mode.log; exit 1; }; \
+	  grep -h "^handoff" $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/logs/sdc_$$$$mode.log; \
 	done
-	for view in $$($(1)_HANDOFF_VIEWS); do cp $$$$view $(HANDOFF_DIR)/$$($(1)_TOP).new/; done
-	rm -rf $(HANDOFF_DIR)/$$($(1)_TOP) && mv $(HANDOFF_DIR)/$$($(1)_TOP).new $(HANDOFF_DIR)/$$($(1)_TOP)
+	for view in $$($(1)_HANDOFF_VIEWS); do cp $$$$view $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/; done
+	rm -rf $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME) && mv $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME)
 endef
-$(foreach level,slice top,$(eval $(call handoff_rules,$(level))))
+$(foreach level,slice top revb,$(eval $(call handoff_rules,$(level))))
 
 # Manifest of every file handed off, and of the layouts they came from. The
 # commit is the checkout's, marked when tracked files had changes.
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/manifest.txt
 
 .PHONY: handoff
-handoff: handoff-slice handoff-top
+handoff: handoff-slice handoff-top handoff-revb
 	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . 2>/dev/null || echo ' with uncommitted changes')"; \
 	  echo "built $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	  echo; printf '%-56s %12s  %s\n' file bytes sha256; \
-	  cd $(HANDOFF_DIR) && for file in $$(find $(slice_TOP) $(top_TOP) -type f ! -path '*/logs/*' | sort); do \
+	  cd $(HANDOFF_DIR) && for file in $$(find $(slice_HANDOFF_NAME) $(top_HANDOFF_NAME) $(revb_HANDOFF_NAME) -type f ! -path '*/logs/*' | sort); do \
 	    printf '%-56s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done; \
 	  cd $(CURDIR) && echo && echo "from" && \
-	  for file in $(slice_HANDOFF_ODB) $(top_HANDOFF_ODB) $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF); do \
+	  for file in $(slice_HANDOFF_ODB) $(top_HANDOFF_ODB) $(revb_HANDOFF_ODB) $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) $(REVB_FINAL_DEF); do \
 	    printf '%-56s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done; \
 	} > $(HANDOFF_MANIFEST).new
 	mv $(HANDOFF_MANIFEST).new $(HANDOFF_MANIFEST)

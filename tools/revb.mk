@@ -9,7 +9,7 @@ REVB_RESULTS = $(REVB_WORK)/results
 REVB_LOGS = $(REVB_WORK)/logs
 REVB_STAMPS = $(REVB_DIR)/stamps
 REVB_SOURCE = $(REVB_DIR)/source
-REVB_PATCHES = eco/revb_rtl.patch $(wildcard eco/revb_bench.patch) eco/revb_design.patch
+REVB_PATCHES = eco/revb_rtl.patch $(wildcard eco/revb_bench.patch eco/revb_checks.patch) eco/revb_design.patch
 
 # sources: release 1.1's, patched in a copy
 $(REVB_STAMPS)/source: FORCE
@@ -110,6 +110,22 @@ $(REVB_PICTURE): $(REVB_STAMPS)/picture
 	  IMAGE_DEF=$(REVB_FINAL_DEF) IMAGE_PNG=$@ \
 	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/viq_top/image.tcl > $(REVB_LOGS)/6_picture.log 2>&1 \
 	  || { tail -20 $(REVB_LOGS)/6_picture.log; exit 1; }
+
+# global-route overflow of release 1.1's and revision B's routed tops, each
+# routed globally anew in the same way
+.PHONY: revb-overflow
+revb-overflow:
+	@mkdir -p $(REVB_LOGS)
+	for stage in revb_start.odb 5_route.odb; do \
+	  OVERFLOW_ODB=$$stage OVERFLOW_SDC=revb_start.sdc $(ORFS_REVB) run RUN_SCRIPT=$(VIQ_ROOT)/flow/viq_top/overflow.tcl \
+	    RUN_LOG_NAME_STEM=overflow_$${stage%.odb} > /dev/null || { tail -5 $(REVB_LOGS)/overflow_$${stage%.odb}.log; exit 1; }; \
+	  grep -h -E "^overflow|GRT-9010" $(REVB_LOGS)/overflow_$${stage%.odb}.log | tail -2; \
+	done
+
+# any script in revision B's flow setting, as: make revb-run SCRIPT=file.tcl
+.PHONY: revb-run
+revb-run:
+	$(ORFS_REVB) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
 
 .PHONY: revb-source revb-synth revb-cone revb-eco revb-final revb-gds revb-picture revb-layout
 revb-source: $(REVB_SOURCE)/design.json
