@@ -127,7 +127,8 @@ foreach entry $eco_registers {
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $cell -> drive vt]} {
     error "eco: no scan twin for $cell"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  # brackets escaped, as the netlist reader stores the names of the start's registers
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
   dict for {pin reference} $pins {
     if {$pin ne "CLK"} {
       join_pin $inst $pin $reference
