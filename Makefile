@@ -19,7 +19,7 @@ help:
 	@echo "make bench     the testbench on the RTL, through the sign-off command (both levels)"
 	@echo "make ci        what CI runs: bench and mutants, slice flow to placement with its checks, early sign-off"
 	@echo "make signoff   every level from a clean build to GDS, then the full sign-off and the project's own scripts"
-	@echo "make handoff   hand-off views of both levels from the signed-off layouts, with a manifest, in build/handoff/views"
+	@echo "make handoff   hand-off views of both levels and of revision B from the signed-off layouts, with a manifest, in build/handoff/views"
 
 # testbench and mutants on the RTL
 bench:
@@ -52,8 +52,11 @@ signoff:
 	@status=0; \
 	$(MAKE) slice-gds slice-views slice-eqcheck || status=1; \
 	$(MAKE) -j 2 signoff-slice top-layout || status=1; \
+	$(MAKE) revb-layout || status=1; \
 	$(SIGNOFF) run signoff/viq_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/viq_top_revb.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-revb || status=1; \
 	exit $$status
 
 signoff-slice:
@@ -64,21 +67,28 @@ top-layout:
 
 .PHONY: signoff-slice top-layout
 
-# the project's own checks on the sign-off runs of both levels
+# the project's own checks on the sign-off runs of both levels; revision B
+# runs them on its patched sources and its own top run
 SLICE_RUN = $(OUT)/viq_slice
 TOP_RUN = $(OUT)/viq_top
+OWN_SOURCE = .
+OWN_SIM_OUT = build/own_sim
+export OWN_SIM_OUT
 
 own-checks:
 	@status=0; \
-	scripts/four_state.sh || status=1; \
-	scripts/bench_random_start.sh || status=1; \
-	scripts/scan_shift.sh $(SLICE_RUN) $(TOP_RUN) || status=1; \
+	scripts/four_state.sh $(OWN_SOURCE) || status=1; \
+	scripts/bench_random_start.sh --source $(OWN_SOURCE) || status=1; \
+	scripts/scan_shift.sh --source $(OWN_SOURCE) $(SLICE_RUN) $(TOP_RUN) || status=1; \
 	scripts/vt_share.sh --top $(TOP_RUN) --slice $(SLICE_RUN) || status=1; \
 	scripts/flat_timing.sh --top $(TOP_RUN) --slice $(SLICE_RUN) || status=1; \
 	scripts/port_clock.sh --top $(TOP_RUN) --slice $(SLICE_RUN) || status=1; \
-	scripts/power_ratio.sh $(SLICE_RUN) $(TOP_RUN) || status=1; \
-	scripts/ir_map.sh --full-load build/own_sim/power/levels.txt $(SLICE_RUN) $(TOP_RUN) || status=1; \
+	scripts/power_ratio.sh --source $(OWN_SOURCE) $(SLICE_RUN) $(TOP_RUN) || status=1; \
+	scripts/ir_map.sh --full-load $(OWN_SIM_OUT)/power/levels.txt $(SLICE_RUN) $(TOP_RUN) || status=1; \
 	exit $$status
+
+own-checks-revb: revb-source
+	$(MAKE) own-checks OWN_SOURCE=$(REVB_SOURCE) TOP_RUN=$(OUT)/viq_top_revb OWN_SIM_OUT=build/own_sim/revb
 
 # the own checks' tests on their bad inputs
 own-checks-test:
@@ -86,4 +96,4 @@ own-checks-test:
 	scripts/test_own_sim.sh
 	scripts/test_own_sta.sh --cases-only
 
-.PHONY: own-checks own-checks-test
+.PHONY: own-checks own-checks-revb own-checks-test

@@ -1,7 +1,14 @@
 #!/bin/sh
-# usage: scripts/power_ratio.sh SLICE_RUN TOP_RUN           (sign-off output folders, from the repository root)
-#        scripts/power_ratio.sh --reports IDLE PARTIAL FULL (judge power reports written before)
+# usage: scripts/power_ratio.sh [--source ROOT] SLICE_RUN TOP_RUN   (sign-off output folders, from the repository
+#        root; ROOT holds rtl/, model/ and tb/ and defaults to the checkout)
+#        scripts/power_ratio.sh --reports IDLE PARTIAL FULL          (judge power reports written before)
 set -eu
+
+root=.
+if [ "${1:-}" = "--source" ]; then
+  root=$2
+  shift 2
+fi
 
 out=${OWN_SIM_OUT:-build/own_sim}/power
 mkdir -p "$out"
@@ -25,11 +32,15 @@ else
   {
     echo "Final netlists of the sign-off runs in \`\`$top_run\`\` (final.v sha256 $(sha256sum "$top_run/layout/final.v" | cut -c1-12))"
     echo "and \`\`$slice_run\`\` (final.v sha256 $(sha256sum "$slice_run/layout/final.v" | cut -c1-12)), simulated and"
-    echo "analysed at the typical corner at commit $(git rev-parse --short HEAD)${changed:+ with changes in $changed}."
+    echo "analysed at the typical corner at commit $(git rev-parse --short HEAD)${changed:+ with changes in $changed}," 
+    echo "with the testbench and model under \`\`$root\`\`."
     echo "Power in mW, with the ratio to the same figure at full load in parentheses."
   } | sed 's/ *$//' > "$out/provenance.txt"
-  set -- rtl/viq_pkg.sv "$top_run/layout/final.v" "$slice_run/layout/final.v" \
-    model/viq_model.sv tb/viq_tb_pkg.sv tb/viq_tb.sv
+  set -- "$root/rtl/viq_pkg.sv" "$top_run/layout/final.v" "$slice_run/layout/final.v" \
+    "$root/model/viq_model.sv" "$root/tb/viq_tb_pkg.sv" "$root/tb/viq_tb.sv"
+  for file in "$@"; do
+    [ -s "$file" ] || { echo "missing $file"; exit 1; }
+  done
 
   # Each netlist run is made twice: once whole, which must pass and prints the
   # window of its load, then again with activity kept from the window's start

@@ -1,6 +1,14 @@
 #!/bin/sh
-# usage: scripts/scan_shift.sh SLICE [TOP]   (sign-off output folders or netlists, from the repository root)
+# usage: scripts/scan_shift.sh [--source ROOT] SLICE [TOP]   (sign-off output folders or netlists, from the
+# repository root; ROOT holds tb/ and defaults to the checkout)
 set -eu
+
+root=.
+if [ "${1:-}" = "--source" ]; then
+  root=$2
+  shift 2
+fi
+[ -s "$root/tb/viq_scan_tb.sv" ] || { echo "missing $root/tb/viq_scan_tb.sv"; exit 1; }
 
 out=${OWN_SIM_OUT:-build/own_sim}/scan
 mkdir -p "$out"
@@ -41,7 +49,7 @@ for level in slice top; do
   log=$out/$level.log
   status=0
   # shellcheck disable=SC2086
-  tools/sim_own.sh --netlist --param "$param" "$log" viq_scan_tb $files tb/viq_scan_tb.sv \
+  tools/sim_own.sh --netlist --param "$param" "$log" viq_scan_tb $files "$root/tb/viq_scan_tb.sv" \
     "+max_length=$longest" || status=$?
   sed -n 's/^\(chain .*\)/'"$level"' \1/p' "$log"
 
