@@ -27,7 +27,7 @@ REVB_SYNTH_WORDS = top $(top_TOP) out $(REVB_DIR)/synth sdc $(top_SDC) threads $
   blackboxes "$(top_BOXES)" macro_libs "$(top_MACRO_LIBS)" dont_use "$(VIQ_DONT_USE)" libs "$(SLOW_LIBS)" rtl "$(revb_RTL)"
 
 $(REVB_STAMPS)/synth: FORCE | $(REVB_SOURCE)/design.json
-	$(call content_stamp,$(REVB_STAMPS)/source $(top_SDC) $(wildcard constraints/$(top_TOP)_*.sdc) $(SHARED_SDC) \
+	$(call content_stamp,$(revb_RTL) $(top_SDC) $(wildcard constraints/$(top_TOP)_*.sdc) $(SHARED_SDC) \
 	  tools/synth.tcl flow/common/asap7.mk $(SLOW_LIBS),$(GATESYN) --version; echo '$(REVB_SYNTH_WORDS)')
 
 $(REVB_NETLIST): $(REVB_STAMPS)/synth
