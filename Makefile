@@ -17,7 +17,7 @@ OUT = $(BUILD_DIR)/signoff
 
 help:
 	@echo "make bench     the testbench on the RTL, through the sign-off command (both levels)"
-	@echo "make ci        what CI runs: bench and mutants, slice flow to placement with its checks, early sign-off"
+	@echo "make ci        what CI runs: bench and mutants of both revisions, slice flow to placement with its checks, early sign-off"
 	@echo "make signoff   every level from a clean build to GDS, then the full sign-off and the project's own scripts"
 	@echo "make handoff   hand-off views of both levels and of revision B from the signed-off layouts, with a manifest, in build/handoff/views"
 
@@ -25,10 +25,14 @@ help:
 bench:
 	$(SIGNOFF) run signoff/viq_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(OUT)/viq_top.bench
 
-ci-function: ci-function-top ci-function-slice
+ci-function: ci-function-top ci-function-slice ci-function-revb
 
 ci-function-top:
 	$(SIGNOFF) run signoff/viq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(OUT)/viq_top.function
+
+# revision B's bench and mutants on its patched copy
+ci-function-revb: revb-source
+	$(SIGNOFF) run signoff/viq_top_revb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(OUT)/viq_top_revb.function
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/viq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(OUT)/viq_slice.function
@@ -43,7 +47,7 @@ ci-layout: slice-place-report slice-placed slice-eqcheck
 
 ci: ci-function ci-layout
 
-.PHONY: ci-function ci-function-top ci-function-slice ci-layout
+.PHONY: ci-function ci-function-top ci-function-slice ci-function-revb ci-layout
 
 # every level from a clean build to GDS, the sign-off of the slice beside the
 # top's layout, then the top's, and the project's own scripts; each step runs

@@ -329,3 +329,65 @@ levels together against 3% (top 1.14% and 1.06%, slice 0.33% and 0.29%).
 The maps of the top's two rails, with each slice at its feed point, and of
 the slice's VDD are ``doc/images/top_VDD.png``, ``top_VSS.png`` and
 ``slice_VDD.png``.
+
+
+Revision B
+----------
+
+Revision B adds the read-only register ``ERR_KINDS`` at 0x07 (Vilaine-IQ
+interface, Error kinds record). The error unit takes an error one cycle
+after its source, through its registered ``error_any`` and
+``error_number``, and by then only the first kind is left. The kinds taken
+in a cycle are therefore registered as a seven-bit vector ``error_kinds``
+beside ``error_number``, and the record ``err_kinds`` is set from that
+vector under the same ``error_any`` or ``log_clear`` term that loads the log
+and the count. Both are scan flops with a synchronous reset on the
+synchronized ``rst_n``. The read leg joins the register read mux in
+``viq_top_regs``, and bits 1 to 7 of the read data gain it.
+
+Revision B is made as an ECO on release 1.1's routed top, so that release
+1.1's sources and layout scripts stay as they are. ``eco/`` holds patches to
+the RTL, the testbench and model, the four-state bench and the design file.
+``make revb-layout`` applies them to a copy in ``build/revb/source``,
+synthesizes the copy with the top's own settings, and works on a copy of
+release 1.1's final database:
+
+============================ ===============================================================================
+step                         what is done
+============================ ===============================================================================
+cone (``eco_cone.py``)       the two netlists are compared register by register; the cones of the new
+                             registers and of the changed ones (the read data of bits 1 to 7, and the
+                             error count, see below) are traced back from the new netlist until they
+                             reach logic that the release netlist has, found by structure or, for nets of
+                             at most ten registers and ports, by value under random inputs
+copy (``eco_revb.tcl``)      the cone's gates are created, the new registers as scan flops, the changed
+                             registers' inputs are moved to them, and logic left without a load is removed
+place                        new cells start at the centre of what they connect to and are legalized with
+                             every start cell locked; fill cells give way and are put back
+clock                        each new flop joins the leaf net of the nearest flop on the ungated ``clk``,
+                             at most three on one leaf
+scan                         the fourteen flops join the top's chain 16 at the link of the error unit
+                             nearest to them, between ``err_count[7]`` and ``err_count[6]``, so the
+                             chain's ports stay and its length grows from 853 to 867
+route                        the nets of new cells and the nets that lost or gained a pin are routed
+                             again, incrementally
+repair (``eco_revb_repair``) setup and hold from extracted wires at the slow, typical and fast corners,
+                             with start cells held at their size; hold repair runs only if an end falls
+                             below the release's 8 ps margin
+============================ ===============================================================================
+
+Synthesis does not gate the log, the count or the record: their enable is
+a multiplexer at the D input, so the record shares no clock gate and adds
+none, and the clock tree gains only the fourteen sinks.
+
+The count ``error_number`` has the same function in both revisions, but
+the two syntheses build its 55-input sum differently, and the equivalence
+proof of the release's sum against the new one stays undecided. Its cone
+is therefore taken from the new netlist too, and the release's sum is
+removed.
+
+The cone holds 105 gates (30 of them full adders of the count) and the 14
+flops, so the ECO adds 119 cells and removes 87, within the 150 that
+revision B allows. The top grows from 21,970 to 22,002 placed and routed
+cells, against a ceiling of 22,120 for revision B (Vilaine-IQ design
+review, E1).

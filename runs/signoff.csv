@@ -38,3 +38,23 @@ viq_top,setup_slack_ns,0.07006
 viq_top,synth_cells,14704
 viq_top,timed_endpoints,13048
 viq_top,wire_length_um,433057
+viq_top_revb,bench_cross_slice_wakeup_cycles,4
+viq_top_revb,bench_cycles,1584
+viq_top_revb,bench_dispatch_per_cycle,6
+viq_top_revb,bench_issue_per_cycle,6
+viq_top_revb,bench_load_from_ns,259.308
+viq_top_revb,bench_load_to_ns,1729.31
+viq_top_revb,bench_partial_issue_per_cycle,2
+viq_top_revb,cell_area_um2,3114.14
+viq_top_revb,core_area_um2,52825.5
+viq_top_revb,die_area_um2,55460.1
+viq_top_revb,excepted_endpoints,164
+viq_top_revb,exceptions,12
+viq_top_revb,hold_slack_ns,0.010498
+viq_top_revb,max_delays_ns,11.176
+viq_top_revb,period_ns,1.176
+viq_top_revb,power_mw,34.9908
+viq_top_revb,setup_slack_ns,0.069864
+viq_top_revb,synth_cells,14934
+viq_top_revb,timed_endpoints,13104
+viq_top_revb,wire_length_um,433911
