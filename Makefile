@@ -57,8 +57,7 @@ signoff:
 	$(MAKE) slice-gds slice-views slice-eqcheck || status=1; \
 	$(MAKE) -j 2 signoff-slice top-layout || status=1; \
 	$(MAKE) revb-layout || status=1; \
-	$(SIGNOFF) run signoff/viq_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/viq_top_revb.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -j 2 signoff-top signoff-revb || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-revb || status=1; \
 	exit $$status
@@ -66,10 +65,16 @@ signoff:
 signoff-slice:
 	$(SIGNOFF) run signoff/viq_slice.toml -j $(SIGNOFF_CORES)
 
+signoff-top:
+	$(SIGNOFF) run signoff/viq_top.toml -j $(SIGNOFF_CORES)
+
+signoff-revb:
+	$(SIGNOFF) run signoff/viq_top_revb.toml -j $(SIGNOFF_CORES)
+
 top-layout:
 	$(MAKE) top-gds top-bumps top-picture
 
-.PHONY: signoff-slice top-layout
+.PHONY: signoff-slice signoff-top signoff-revb top-layout
 
 # the project's own checks on the sign-off runs of both levels; revision B
 # runs them on its patched sources and its own top run
