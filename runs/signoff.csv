@@ -53,8 +53,8 @@ viq_top_revb,exceptions,12
 viq_top_revb,hold_slack_ns,0.010498
 viq_top_revb,max_delays_ns,11.176
 viq_top_revb,period_ns,1.176
-viq_top_revb,power_mw,34.9908
-viq_top_revb,setup_slack_ns,0.069864
+viq_top_revb,power_mw,34.9906
+viq_top_revb,setup_slack_ns,0.068132
 viq_top_revb,synth_cells,14934
 viq_top_revb,timed_endpoints,13104
-viq_top_revb,wire_length_um,433911
+viq_top_revb,wire_length_um,433915

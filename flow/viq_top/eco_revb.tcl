@@ -217,7 +217,28 @@ proc remove_unloaded {net} {
 foreach net [lsort -unique $released] {
   remove_unloaded $net
 }
-set touched [lsort -unique $touched]
+
+# An output of a kept cell whose loads all went is left open, as synthesis
+# leaves unused outputs, so that the netlist holds no net without a load.
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+  }
+}
+set touched [lsort -unique [lmap name $touched {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]]
 puts "eco: [llength $new_insts] cells added, [llength $removed] removed, [llength $eco_rewired] register inputs rewired"
 
 # New cells start at the centre of what they connect to; cells that connect

@@ -125,6 +125,15 @@ check_placement
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+# no net is left without a pin
+set empty 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+puts "eco repair: $empty nets without a pin removed"
 extracted
 timing_report after
 write_db $::env(RESULTS_DIR)/5_route.odb
