@@ -120,3 +120,53 @@ channels of 10 um against 12 um; pin edges; the cell ceilings. Routing
 horizontal wiring over the slices on M7 instead is not possible, because M7
 is a vertical-only layer and its straps leave no horizontal piece longer than
 about 4 um.
+
+
+Review of revision B
+--------------------
+
+Revision B (the error-kind record, made as an ECO on release 1.1) was
+reviewed against the requirements, the plan and the built design's
+interface document, RTL and sign-off configuration. Five faults were found
+and fixed in the plan's revision B section before the change was made.
+
+==== ========================================= ======== ============================================================ ==============================================
+item failing case                              severity fix                                                          covered by
+==== ========================================= ======== ============================================================ ==============================================
+E1   Release 1.1 ends at 21,970 top cells      high     The top's ceiling for revision B is 22,120 cells (21,970     ``viq_top_revb`` sign-off ``size``, ``frozen``
+     against its 22,000 target. The smallest            plus 150); every other target of releases 1.0 and 1.1 is     and ``goals`` (``cells_added`` at most 150,
+     form of the change adds at least 35                named and kept.                                              ``cells_moved`` 0), and the top's placed and
+     cells, so revision B would fail a kept                                                                          routed cells in the revision B record
+     target while its own goal allows 150.
+E2   Kinds 1 and 6 in cycle t: in t+1 the      medium   Stage the cycle's kinds as a vector beside                   ``test=errors`` (two kinds in one cycle,
+     error unit keeps only the first kind and           ``error_number`` and set the record from it under the log's  every kind from the ports and INJECT);
+     a count, so bit 6 is lost. Setting from            own load term: fourteen flops.                               ``test=registers`` (errors one cycle before
+     the sources a cycle earlier breaks the                                                                          and in the cycle of an ``ERR_LOG`` write,
+     clear: an error in w-1 and an ``ERR_LOG``                                                                       with log, count and ``ERR_KINDS`` agreeing,
+     write in w log kind 1 into the cleared                                                                          and a read meeting an error)
+     log while ``ERR_KINDS`` reads zero.
+E3   The random-start script names ``rtl/``,   medium   The project's scripts that read sources take an optional     ``make own-checks-revb``: ``four_state.sh`` and
+     ``model/`` and ``tb/`` of the checkout,            source root that defaults to the checkout; revision B runs   ``bench_random_start.sh`` on ``build/revb/source``;
+     so run for revision B it simulates                 them on its patched copy.                                    the four-state run of revision B reads
+     release 1.1 and misses a missing reset                                                                          ``ERR_KINDS`` and fails when the record has
+     of the new flops.                                                                                               no reset (bits 7:1 unknown)
+E4   Synthesis gates groups of four or more    medium   Share the existing log and count gate; a new gate is listed  ``viq_top_revb`` sign-off ``equiv`` and
+     flops. Copying only the data cones makes           under ``except`` with its reason and its clock cone is       ``frozen``; synthesis gates neither the log and
+     the flops load every cycle and fails               copied too.                                                  count nor the record (their enable is a
+     equivalence; copying the new gate fails                                                                         multiplexer at D), so no gate is added
+     the frozen clock tree.
+E5   Edited in place, the interface document   low      The document marks ``ERR_KINDS`` as revision B and states    ``test=registers`` of each revision: release
+     tells release 1.1's users that 0x07                release 1.1's behaviour at 0x07; each configuration's spec   1.1 reads 0x07 as zero, revision B reads
+     answers ``ERR_KINDS`` while its RTL reads          describes its own revision.                                  ``ERR_KINDS``
+     zero there.
+==== ========================================= ======== ============================================================ ==============================================
+
+Found sound: the read width within the 20-bit result path and its
+constant-output allowance; the read's timing and its qualified crossing;
+that the drain time-out, errors during a flush and at ``flush_ack``, and two
+errors in one cycle all reach the error unit; the resets (the synchronized
+``rst_n`` clears, ``reg_rst_n`` alone does not, ``scan_mode`` bypasses); the
+idle power of a few ungated flops; the lock with a configuration that
+includes the locked top limits; release 1.1 staying buildable; the scan
+shift script counting longer chains; and the twelve bench runs, into which
+the new tests fit.
