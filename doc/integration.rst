@@ -451,27 +451,28 @@ the top's logic is densest.
 Hand-off
 --------
 
-``make handoff`` copies the hand-off of both levels from the finished
-layouts of the sign-off run into ``build/handoff/views/``, one folder for
-each level, with a manifest that lists every file with its size and
+``make handoff`` copies the hand-off of both levels and of revision B's top
+from the finished layouts of the sign-off run into ``build/handoff/views/``,
+one folder for each, with a manifest that lists every file with its size and
 checksum, the commit, and the layouts it came from. It never rebuilds a
 layout, so ``make signoff`` comes first.
 
 =============================== ======================================== ==========================================
 item                            level                                    corners or modes
 =============================== ======================================== ==========================================
-routed database                 ``viq_top``, ``viq_slice``
-GDS                             ``viq_top`` with the slices merged in,
+routed database                 ``viq_top``, ``viq_top_revb``,
                                 ``viq_slice``
-DEF                             ``viq_top``, ``viq_slice``
-final netlist                   ``viq_top``, ``viq_slice``, without
+GDS                             each top with the slices merged in,
+                                ``viq_slice``
+DEF                             each top, ``viq_slice``
+final netlist                   each top, ``viq_slice``, without
                                 physical-only cells
-SPEF                            ``viq_top``, ``viq_slice``, the sign-off  slow (SS), typical (TT), fast (FF)
+SPEF                            each top, ``viq_slice``, the sign-off     slow (SS), typical (TT), fast (FF)
                                 run's own
-SDC                             ``viq_top``, ``viq_slice``               ``func``, ``shift``
+SDC                             each top, ``viq_slice``                  ``func``, ``shift``
 abstract (LEF)                  ``viq_slice``
 timing views (Liberty)          ``viq_slice``                            slow, typical, fast
-manifest                        both
+manifest                        all three
 =============================== ======================================== ==========================================
 
 Each SPEF is the one that the sign-off run extracted and judged the level's
@@ -483,11 +484,43 @@ command's procedure ``at_mean_arrival``, so read elsewhere they need both at
 hand.
 
 
+Revision B
+----------
+
+Revision B is the hand-off revision. It adds the read-only register
+``ERR_KINDS`` at 0x07 (Vilaine-IQ interface, Error kinds record) and
+changes nothing else that integration sees: the ports, the pins and their
+order, the outline, the slices and their views, the bumps and the power
+grid are those of release 1.1, and every start cell of release 1.1's top
+stands where it stood. Release 1.1 reads 0x07 as zero like any unlisted
+address.
+
+======================================= ======================================= =======================================
+item                                    release 1.1                             revision B
+======================================= ======================================= =======================================
+register 0x07                           unlisted, reads zero                    ``ERR_KINDS``, read-only
+the top's placed and routed cells       21,970                                  22,002 (119 added, 87 removed)
+the top's flops                         2,232                                   2,246 (14 on the ungated ``clk``)
+top scan chain 16                       1,093 bits                              1,107 bits, same ports
+views to take                           ``build/handoff/views/viq_top``         ``build/handoff/views/viq_top_revb``
+slice views                             ``build/handoff/views/viq_slice``       the same
+======================================= ======================================= =======================================
+
+Take the top's views from ``viq_top_revb``: its GDS, DEF, netlist, SPEF of
+each corner and the SDC of both modes are written from revision B's routed
+database and its own sign-off run, by the same scripts as release 1.1's. The
+file names carry ``viq_top_revb``, but the design inside is still
+``viq_top``. The constraints, the port budgets and the scan and test modes
+are unchanged. The new flops sit on five leaf nets of the top's ungated
+``clk`` tree, at most three on each, and were timed with the rest.
+
+
 Open items
 ----------
 
-* Both levels gave SIGNOFF PASS with ``--release`` on run 46's build. The
-  items below stand open as the project's own rows in ``signoff/pending``.
+* Both levels gave SIGNOFF PASS with ``--release`` on run 46's build, and
+  revision B on run 48's. The items below stand open as the project's own rows
+  in ``signoff/pending``.
 * Global routing leaves both levels over the router's reserved capacity
   before detailed routing (run 45): the top by 391 tracks on 330 gcell
   edges, all horizontal and in the middle of the spine between x = 140 and

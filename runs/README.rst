@@ -47,8 +47,21 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 45  viq_top    cde1917 clean checkout, record  +70.1   0      +10.5 (FF)     391      0     3,107     top_area.rst
 46  viq_slice  79bae7b release 1.1, PASS       +34.3   0      +11.2 (FF)     4        0     2,501     top_area.rst
 46  viq_top    79bae7b release 1.1, PASS       +70.1   0      +10.5 (FF)     391      0     3,107     top_area.rst
+47  viq_top_r  \-      ECO, working build      +68.1   0      +10.5 (FF)     287      0     3,114     revb_eco.rst
+48  viq_slice  65b7aa1 clean checkout, PASS    +34.3   0      +11.2 (FF)     4        0     2,501     revb_eco.rst
+48  viq_top    65b7aa1 clean checkout, PASS    +70.1   0      +10.5 (FF)     391      0     3,107     revb_eco.rst
+48  viq_top_r  65b7aa1 release 1.2, PASS       +68.1   0      +10.5 (FF)     287      0     3,114     revb_eco.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
 
+Run 47 is revision B's ECO and its sign-off on the working build, at the
+commits from 2394c82 to f0a3c83 with the bench patch not yet committed; it
+passed every check but the record. The ECO then left open the outputs whose
+loads were gone (c53b9e9), and the record was written from that layout,
+whose row this is. Run 48 is the clean
+checkout of 65b7aa1: ``make signoff`` built release 1.1 and revision B and
+signed off all three configurations. ``viq_top_r`` is ``viq_top_revb``, and
+its overflow is that of the final database routed globally anew
+(``make revb-overflow``), since the ECO's incremental route reports none.
 Runs 27 to 44 are top layouts from the working tree on run 26's slice, made
 before their scripts were committed at af78764 and cde1917; the rows give
 the five that ``signoff run --only slack,clocks,electrical`` judged, and
