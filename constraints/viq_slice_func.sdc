@@ -1,5 +1,8 @@
+set viq_root [expr {[info exists ::env(VIQ_ROOT)] ? $::env(VIQ_ROOT) : "."}]
+
 # core clock
-set period 1176
+source $viq_root/constraints/grades.sdc
+set period $core_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -36,7 +39,7 @@ set_output_delay {*}$clock_arrival -min 0 $top_outputs
 
 # scan ports, wired straight to the top's own scan ports
 set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
-set_input_delay {*}$clock_arrival -max 850 $scan_inputs
+set_input_delay {*}$clock_arrival -max $slice_scan_budget $scan_inputs
 set_input_delay {*}$clock_arrival -min 0 $scan_inputs
-set_output_delay {*}$clock_arrival -max 850 [get_ports scan_out*]
+set_output_delay {*}$clock_arrival -max $slice_scan_budget [get_ports scan_out*]
 set_output_delay {*}$clock_arrival -min 0 [get_ports scan_out*]

@@ -1,7 +1,8 @@
 set viq_root [expr {[info exists ::env(VIQ_ROOT)] ? $::env(VIQ_ROOT) : "."}]
 
 # clocks
-set period 1176
+source $viq_root/constraints/grades.sdc
+set period $core_period
 set port_period 10000
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name reg_clk -period $port_period [get_ports reg_clk]
