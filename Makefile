@@ -106,3 +106,18 @@ own-checks-test:
 	scripts/test_own_sta.sh --cases-only
 
 .PHONY: own-checks own-checks-revb own-checks-test
+
+# 1 GHz census: release 1.2's layouts timed with the grade's constraints. The
+# sign-off runs and flat timing fail setup by design, so the path census
+# decides the target's status.
+CENSUS_1G = $(BUILD_DIR)/census_1g
+
+census-1g:
+	-$(SIGNOFF) run signoff/census_1g/viq_slice.toml --only slack,clocks -j $(SIGNOFF_CORES) --out $(CENSUS_1G)/slice
+	-$(SIGNOFF) run signoff/census_1g/viq_top.toml --only slack,clocks -j $(SIGNOFF_CORES) --out $(CENSUS_1G)/top
+	-VIQ_GRADE=1g scripts/flat_timing.sh --top $(CENSUS_1G)/top --slice $(CENSUS_1G)/slice --out $(CENSUS_1G)/flat \
+	  --jobs $(SIGNOFF_CORES)
+	VIQ_GRADE=1g scripts/path_census.sh --top $(CENSUS_1G)/top --slice $(CENSUS_1G)/slice --out $(CENSUS_1G)/classes \
+	  --jobs $(SIGNOFF_CORES)
+
+.PHONY: census-1g

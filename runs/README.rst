@@ -51,6 +51,8 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 48  viq_slice  65b7aa1 clean checkout, PASS    +34.3   0      +11.2 (FF)     4        0     2,501     revb_eco.rst
 48  viq_top    65b7aa1 clean checkout, PASS    +70.1   0      +10.5 (FF)     391      0     3,107     revb_eco.rst
 48  viq_top_r  65b7aa1 release 1.2, PASS       +68.1   0      +10.5 (FF)     287      0     3,114     revb_eco.rst
+49  viq_slice  65b7aa1 1 GHz census            -129.4  \-     +11.2 (FF)     \-       \-    2,501     census_1g.rst
+49  viq_top_r  65b7aa1 1 GHz census            -107.9  \-     +10.5 (FF)     \-       \-    3,114     census_1g.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
 
 Run 47 is revision B's ECO and its sign-off on the working build, at the
