@@ -26,18 +26,30 @@ FAST_LIBS = $(call asap7_libs,FF)
 CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(ASAP7_USE_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
+# Speed grade: empty for 850 MHz. GRADE=1g builds the 1 GHz grade from
+# revision B's patched sources, in folders of its own, and the constraints
+# take their period and budgets from VIQ_GRADE.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+GRADE_SOURCE = $(if $(GRADE),$(BUILD_DIR)/revb/source/design.json)
+GRADE_RTL_ROOT = $(if $(GRADE),$(BUILD_DIR)/revb/source/)
+GRADE_STAMP = $(if $(GRADE),echo grade $(GRADE),true)
+ifneq ($(GRADE),)
+export VIQ_GRADE = $(GRADE)
+endif
+
 # levels
 WRAPPER_RTL = rtl/viq_clock_gate.sv rtl/viq_sync.sv rtl/viq_reset_sync.sv
 SHARED_SDC = $(filter-out constraints/viq_%,$(wildcard constraints/*.sdc))
 
 slice_TOP = viq_slice
-slice_RTL = rtl/viq_pkg.sv $(WRAPPER_RTL) $(sort $(wildcard rtl/viq_slice*.sv))
+slice_RTL = $(addprefix $(GRADE_RTL_ROOT),rtl/viq_pkg.sv $(WRAPPER_RTL) $(sort $(wildcard rtl/viq_slice*.sv)))
 slice_SDC = constraints/viq_slice_flow.sdc
 slice_BOXES =
 slice_MACRO_LIBS ?=
 
 top_TOP = viq_top
-top_RTL = rtl/viq_pkg.sv $(WRAPPER_RTL) $(sort $(wildcard rtl/viq_top*.sv)) rtl/viq_slice.sv
+top_RTL = $(addprefix $(GRADE_RTL_ROOT),rtl/viq_pkg.sv $(WRAPPER_RTL) $(sort $(wildcard rtl/viq_top*.sv)) rtl/viq_slice.sv)
 top_SDC = constraints/viq_top_flow.sdc
 top_BOXES = viq_slice
 
@@ -58,14 +70,14 @@ endef
 
 # synthesis, one netlist a level
 define synthesis_rules
-$(1)_DIR = $(BUILD_DIR)/$(1)
+$(1)_DIR = $(BUILD_DIR)/$(1)$(GRADE_SUFFIX)
 $(1)_NETLIST = $$($(1)_DIR)/synth/$$($(1)_TOP).v
 $(1)_SYNTH_WORDS = top $$($(1)_TOP) out $$($(1)_DIR)/synth sdc $$($(1)_SDC) threads $(THREADS) \
   blackboxes "$$($(1)_BOXES)" macro_libs "$$($(1)_MACRO_LIBS)" dont_use "$$(VIQ_DONT_USE)" libs "$$(SLOW_LIBS)" rtl "$$($(1)_RTL)"
 
-$$($(1)_DIR)/stamps/synth: FORCE
+$$($(1)_DIR)/stamps/synth: FORCE | $$(GRADE_SOURCE)
 	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) $$(wildcard constraints/$$($(1)_TOP)_*.sdc) $$(SHARED_SDC) \
-	  tools/synth.tcl flow/common/asap7.mk $$(SLOW_LIBS) $$($(1)_MACRO_LIBS),$(GATESYN) --version; echo '$$($(1)_SYNTH_WORDS)')
+	  tools/synth.tcl flow/common/asap7.mk $$(SLOW_LIBS) $$($(1)_MACRO_LIBS),$(GATESYN) --version; echo '$$($(1)_SYNTH_WORDS)'; $$(GRADE_STAMP))
 
 $$($(1)_NETLIST): $$($(1)_DIR)/stamps/synth
 	@mkdir -p $$(@D)
@@ -84,19 +96,21 @@ $(foreach level,slice top,$(eval $(call synthesis_rules,$(level))))
 # Slice layout in the stock flow, with laypnr in place of openroad. The stock
 # flow hands its own command line on to further makes, and the settings of
 # this one would break its quoting, so they are cleared.
-slice_CONFIG ?= flow/viq_slice/config.mk
+slice_CONFIG ?= flow/viq_slice/config$(GRADE_SUFFIX).mk
 SLICE_WORK = $(abspath $(slice_DIR))
 SLICE_RESULTS = $(SLICE_WORK)/results
 # Stages of the stock flow read settings of later ones (the floorplan sets
 # the routing layers, and its repair takes the margins), so every stage
 # hashes all of them.
+# the grade's outline follows its synthesis
+SLICE_OUTLINE = $(if $(GRADE),flow/viq_slice/outline.tcl)
 SLICE_SETTINGS = $(slice_CONFIG) flow/viq_slice/config.mk flow/viq_slice/route.mk flow/common/asap7.mk
 ORFS_SLICE = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(slice_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(SLICE_WORK) \
   RESULTS_DIR=$(SLICE_RESULTS) LOG_DIR=$(SLICE_WORK)/logs REPORTS_DIR=$(SLICE_WORK)/reports \
   OBJECTS_DIR=$(SLICE_WORK)/objects OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(VIQ_DONT_USE)' SYNTH_NETLIST_FILES=$(abspath $(slice_NETLIST)) CTS_ARGS='$(SLICE_CTS_ARGS)'
-ORFS_STAMP = $(LAYPNR) --version; echo '$(VIQ_DONT_USE)'
+ORFS_STAMP = $(LAYPNR) --version; echo '$(VIQ_DONT_USE)'; $(GRADE_STAMP)
 
 # The tree builder spends skew on timing unless -max_skew bounds it. The
 # signoff check holds the port registers to 30 ps of the mean arrival, so the
@@ -106,7 +120,7 @@ SLICE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 
 $(slice_DIR)/stamps/floorplan: FORCE | $(slice_NETLIST)
 	$(call content_stamp,$(slice_NETLIST) $(slice_SDC) $(SHARED_SDC) $(wildcard constraints/viq_slice_*.sdc) \
-	  $(SLICE_SETTINGS) flow/viq_slice/floorplan.tcl flow/viq_slice/pdn.tcl flow/common/scan_swap.tcl,$(ORFS_STAMP))
+	  $(SLICE_SETTINGS) flow/viq_slice/floorplan.tcl flow/viq_slice/pdn.tcl flow/common/scan_swap.tcl $(SLICE_OUTLINE),$(ORFS_STAMP))
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(slice_DIR)/stamps/floorplan
 	@mkdir -p $(SLICE_RESULTS)

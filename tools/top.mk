@@ -2,7 +2,7 @@
 # after flow.mk, whose variables and stamps it uses.
 top_flow_goal := $(.DEFAULT_GOAL)
 
-top_CONFIG ?= flow/viq_top/config.mk
+top_CONFIG ?= flow/viq_top/config$(GRADE_SUFFIX).mk
 TOP_WORK = $(abspath $(top_DIR))
 TOP_RESULTS = $(TOP_WORK)/results
 TOP_LOGS = $(TOP_WORK)/logs
@@ -21,7 +21,13 @@ TOP_KEEP_SLICE ?= 0
 
 # The tree builder spends skew on timing unless -max_skew bounds it, and
 # sign-off holds the port registers close to the mean arrival.
-TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+TOP_CTS_ARGS = $(strip -sink_clustering_enable -repair_clock_nets -max_skew 30 $(TOP_CTS_GRADE_ARGS))
+
+# At 1 GHz a branch of small buffers that balanced twelve port registers
+# against the gated trees came 57 ps early at the slow corner and 30 ps late
+# at the fast one, since its wires scale apart from the gates. The grade's
+# tree is built of the strong buffers alone, as the slice's is.
+TOP_CTS_GRADE_ARGS = $(if $(GRADE),-buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R})
 
 ORFS_TOP = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(top_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) \
@@ -37,7 +43,10 @@ TOP_STAMP = $(ORFS_STAMP); echo '$(TOP_CTS_ARGS)'
 # touched 44 nets.
 ORFS_TOP_ROUTE = $(ORFS_TOP) PRE_GLOBAL_ROUTE_TCL=$(VIQ_ROOT)/tools/top_route.tcl
 
-TOP_SETTINGS = $(top_CONFIG) flow/common/asap7.mk
+TOP_SETTINGS = $(sort $(top_CONFIG) flow/viq_top/config.mk) flow/common/asap7.mk
+
+# the grade keeps the released top's pins
+TOP_GRADE_FILES = $(if $(GRADE),flow/viq_top/pins_kept.tcl $(BUILD_DIR)/revb/viq_top_final.def)
 TOP_SDC = $(top_SDC) $(SHARED_SDC) $(wildcard constraints/viq_top_*.sdc)
 TOP_SLICE_TIMING = $(SLICE_COPY)/viq_slice_slow.lib $(SLICE_COPY)/viq_slice_fast.lib
 
@@ -63,7 +72,8 @@ top-slice-copy:
 # floorplan, slices, pins, scan flops and grid
 $(TOP_STAMPS)/floorplan: FORCE top-slice-copy | $(top_NETLIST)
 	$(call content_stamp,$(top_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(SLICE_COPY)/viq_slice.lef $(TOP_SLICE_TIMING) \
-	  $(addprefix flow/viq_top/,plan.tcl die_area.tcl pins.tcl macro_place.tcl pdn.tcl pdn_stacks.tcl) flow/common/scan_swap.tcl,$(TOP_STAMP))
+	  $(addprefix flow/viq_top/,plan.tcl die_area.tcl pins.tcl macro_place.tcl pdn.tcl pdn_stacks.tcl) flow/common/scan_swap.tcl \
+	  $(TOP_GRADE_FILES),$(TOP_STAMP))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_RESULTS)
@@ -74,7 +84,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 
 # scan chains, global and detailed placement
 $(TOP_STAMPS)/place: FORCE | $(TOP_RESULTS)/2_floorplan.odb
-	$(call content_stamp,$(TOP_STAMPS)/floorplan flow/viq_top/scan_stitch.tcl flow/viq_top/pins.tcl tools/top_place.tcl,$(TOP_STAMP))
+	$(call content_stamp,$(TOP_STAMPS)/floorplan flow/viq_top/scan_stitch.tcl flow/viq_top/pins.tcl tools/top_place.tcl \
+	  $(TOP_GRADE_FILES),$(TOP_STAMP))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 	$(ORFS_TOP) do-place
