@@ -80,9 +80,9 @@ proc port_names {pattern} {
   lmap port [get_ports $pattern] {get_full_name $port}
 }
 
-set middle_west [lindex [lindex [dict get $columns 1] 0] 0]
-set middle_east [lindex [lindex [dict get $columns 2] 0] 1]
-check_pins disp_* [port_names disp_*] north $middle_west $middle_east
+set north_west [lindex [lindex [dict get $columns 0] 0] 0]
+set north_east [lindex [lindex [dict get $columns 3] 0] 1]
+check_pins disp_* [port_names disp_*] north $north_west $north_east
 set centre [expr {([lindex [lindex [dict get $columns 1] 0] 1] + [lindex [lindex [dict get $columns 2] 0] 0]) / 2.0}]
 check_pins cmpl_* [port_names cmpl_*] south [expr {$centre - 12.0}] [expr {$centre + 12.0}]
 for {set slice 0} {$slice < 8} {incr slice} {
