@@ -17,9 +17,10 @@ OUT = $(BUILD_DIR)/signoff
 
 help:
 	@echo "make bench     the testbench on the RTL, through the sign-off command (both levels)"
-	@echo "make ci        what CI runs: bench and mutants of both revisions, slice flow to placement with its checks, early sign-off"
+	@echo "make ci        what CI runs: bench and mutants of both revisions, slice flow to placement with its checks, early sign-off, of both grades"
 	@echo "make signoff   every level from a clean build to GDS, then the full sign-off and the project's own scripts"
 	@echo "make handoff   hand-off views of both levels and of revision B from the signed-off layouts, with a manifest, in build/handoff/views"
+	@echo "make grade-1g   the 1 GHz grade's slice and top to GDS and views, in build/slice_1g and build/top_1g"
 
 # testbench and mutants on the RTL
 bench:
@@ -45,21 +46,38 @@ ci-layout: slice-place-report slice-placed slice-eqcheck
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/viq_top.toml --early $(top_NETLIST) -j $(SIGNOFF_CORES) --out $(OUT)/viq_top.early
 
-ci: ci-function ci-layout
+# the 1 GHz grade's slice to placement with the floorplan check, and early
+# sign-off of both its levels
+SLICE_1G_PLACED_DEF = $(BUILD_DIR)/slice_1g/viq_slice_placed.def
 
-.PHONY: ci-function ci-function-top ci-function-slice ci-function-revb ci-layout
+ci-layout-1g: revb-source
+	$(MAKE) GRADE=1g slice-place-report slice-placed slice-eqcheck
+	scripts/check_floorplan.sh slice $(SLICE_1G_PLACED_DEF) --config flow/viq_slice/config_1g.mk \
+	  --netlist $(BUILD_DIR)/slice_1g/synth/viq_slice.v --log $(BUILD_DIR)/checks/viq_slice_1g.floorplan.log
+	$(SIGNOFF) run signoff/viq_slice_1g.toml --early $(SLICE_1G_PLACED_DEF) -j $(SIGNOFF_CORES) --out $(OUT)/viq_slice_1g.early
+	$(MAKE) GRADE=1g top-synth
+	$(SIGNOFF) run signoff/viq_top_1g.toml --early $(BUILD_DIR)/top_1g/synth/viq_top.v -j $(SIGNOFF_CORES) \
+	  --out $(OUT)/viq_top_1g.early
 
-# every level from a clean build to GDS, the sign-off of the slice beside the
-# top's layout, then the top's, and the project's own scripts; each step runs
-# even if an earlier one fails, and the target fails if any did
+ci: ci-function ci-layout ci-layout-1g
+
+.PHONY: ci-function ci-function-top ci-function-slice ci-function-revb ci-layout ci-layout-1g
+
+# every level from a clean build to GDS, the sign-offs of the slices beside
+# the top's layout, then the tops', and the project's own scripts; each step
+# runs even if an earlier one fails, and the target fails if any did. The
+# 1 GHz top keeps revision B's pins, so it is laid out after revision B.
 signoff:
 	@status=0; \
 	$(MAKE) slice-gds slice-views slice-eqcheck || status=1; \
-	$(MAKE) -j 2 signoff-slice top-layout || status=1; \
+	$(MAKE) grade-1g-slice || status=1; \
+	$(MAKE) -j 3 signoff-slice signoff-slice-1g top-layout || status=1; \
 	$(MAKE) revb-layout || status=1; \
-	$(MAKE) -j 2 signoff-top signoff-revb || status=1; \
+	$(MAKE) grade-1g-top || status=1; \
+	$(MAKE) -j 3 signoff-top signoff-revb signoff-top-1g || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-revb || status=1; \
+	$(MAKE) own-checks-1g || status=1; \
 	exit $$status
 
 signoff-slice:
@@ -71,10 +89,27 @@ signoff-top:
 signoff-revb:
 	$(SIGNOFF) run signoff/viq_top_revb.toml -j $(SIGNOFF_CORES)
 
+signoff-slice-1g:
+	$(SIGNOFF) run signoff/viq_slice_1g.toml -j $(SIGNOFF_CORES)
+
+signoff-top-1g:
+	$(SIGNOFF) run signoff/viq_top_1g.toml -j $(SIGNOFF_CORES)
+
 top-layout:
 	$(MAKE) top-gds top-bumps top-picture
 
-.PHONY: signoff-slice signoff-top signoff-revb top-layout
+# the 1 GHz grade: revision B's sources, hardened anew at both levels
+grade-1g: grade-1g-slice grade-1g-top
+
+grade-1g-slice: revb-source
+	$(MAKE) GRADE=1g slice-gds slice-views slice-eqcheck
+
+grade-1g-top: revb-source
+	@test -f $(REVB_FINAL_DEF) || { echo "the 1 GHz top keeps revision B's pins: make revb-layout first"; exit 1; }
+	$(MAKE) GRADE=1g top-layout
+
+.PHONY: signoff-slice signoff-top signoff-revb signoff-slice-1g signoff-top-1g top-layout
+.PHONY: grade-1g grade-1g-slice grade-1g-top
 
 # the project's own checks on the sign-off runs of both levels; revision B
 # runs them on its patched sources and its own top run
@@ -99,13 +134,18 @@ own-checks:
 own-checks-revb: revb-source
 	$(MAKE) own-checks OWN_SOURCE=$(REVB_SOURCE) TOP_RUN=$(OUT)/viq_top_revb OWN_SIM_OUT=build/own_sim/revb
 
+# the 1 GHz grade: revision B's sources, the grade's runs and constraints
+own-checks-1g: revb-source
+	$(MAKE) own-checks GRADE=1g OWN_SOURCE=$(REVB_SOURCE) SLICE_RUN=$(OUT)/viq_slice_1g TOP_RUN=$(OUT)/viq_top_1g \
+	  OWN_SIM_OUT=build/own_sim/1g
+
 # the own checks' tests on their bad inputs
 own-checks-test:
 	scripts/test_check_floorplan.sh
 	scripts/test_own_sim.sh
 	scripts/test_own_sta.sh --cases-only
 
-.PHONY: own-checks own-checks-revb own-checks-test
+.PHONY: own-checks own-checks-revb own-checks-1g own-checks-test
 
 # 1 GHz census: release 1.2's layouts timed with the grade's constraints. The
 # sign-off runs and flat timing fail setup by design, so the path census
