@@ -11,8 +11,9 @@ if [ "${1:-}" = --source ]; then
 fi
 test -d "$root/rtl" -a -f "$root/model/viq_model.sv" -a -f "$root/tb/viq_tb.sv" \
   || { echo "random-start runs FAILED: no rtl/, model/ or tb/ under $root"; exit 1; }
+period_ns=$(tclsh scripts/grade_period.tcl) || { echo "no clock period for speed grade ${VIQ_GRADE:-850}"; exit 1; }
 seeds="${*:-3 8}"
-out=build/tb/random_start/$( [ "$root" = . ] && echo checkout || echo "$root" | tr -c 'A-Za-z0-9_\n' '_')
+out=build/tb/random_start/$( [ "$root" = . ] && echo checkout || echo "$root" | tr -c 'A-Za-z0-9_\n' '_')${VIQ_GRADE:+_$VIQ_GRADE}
 mkdir -p "$out"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
@@ -27,7 +28,7 @@ for seed in $seeds; do
     log="$out/$name.start$seed.log"
     status=0
     # shellcheck disable=SC2086
-    tools/sim.sh --random-start "$seed" viq_top "$log" viq_tb "$@" +test=$run +period_ns=1.176 || status=$?
+    tools/sim.sh --random-start "$seed" viq_top "$log" viq_tb "$@" +test=$run +period_ns=$period_ns || status=$?
     verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -1 || true)
     if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
       failed=$((failed + 1))

@@ -10,6 +10,8 @@ if [ "${1:-}" = "--source" ]; then
   shift 2
 fi
 
+period_ns=$(tclsh scripts/grade_period.tcl) || { echo "no clock period for speed grade ${VIQ_GRADE:-850}"; exit 1; }
+
 out=${OWN_SIM_OUT:-build/own_sim}/power
 mkdir -p "$out"
 runs="idle partial workload"
@@ -51,7 +53,7 @@ else
   for run in $runs; do
     log=$out/$run.log
     status=0
-    tools/sim_own.sh --netlist --random-start 2 "$log" viq_tb "$@" "+test=$run" +period_ns=1.176 || status=$?
+    tools/sim_own.sh --netlist --random-start 2 "$log" viq_tb "$@" "+test=$run" +period_ns=$period_ns || status=$?
     if [ "$status" -ne 0 ] || [ "$(tail -1 "$log")" != "BENCH PASS" ]; then
       echo "$run: the testbench does not pass on the final netlists (exit $status), see $log"
       exit 1
@@ -66,7 +68,7 @@ else
     from_ps=$(awk -v t="$from" 'BEGIN { printf "%d", t * 1000 + 0.5 }')
     to_ps=$(awk -v t="$to" 'BEGIN { printf "%d", t * 1000 + 0.5 }')
     if ! tools/sim_own.sh --netlist --random-start 2 --activity "$out/$run.saif" viq_tb.dut "$from_ps" --until "$to_ps" \
-         "$out/$run.window.log" viq_tb "$@" "+test=$run" +period_ns=1.176; then
+         "$out/$run.window.log" viq_tb "$@" "+test=$run" +period_ns=$period_ns; then
       echo "$run: the activity run did not end at $to ns, see $out/$run.window.log"
       exit 1
     fi
@@ -77,7 +79,7 @@ else
   pids=""
   for run in $runs; do
     POWER_TOP_RUN=$top_run POWER_SLICE_RUN=$slice_run POWER_SAIF=$out/$run.saif \
-      POWER_REPORT=$out/$run.rpt POWER_WINDOW="$(cat "$out/$run.window")" POWER_PERIOD_NS=1.176 \
+      POWER_REPORT=$out/$run.rpt POWER_WINDOW="$(cat "$out/$run.window")" POWER_PERIOD_NS=$period_ns \
       sta -no_splash -no_init -threads 1 -exit scripts/power_ratio.tcl > "$out/$run.sta.log" 2>&1 &
     pids="$pids $!"
   done
