@@ -60,38 +60,54 @@ set_propagated_clock [all_clocks]
 extracted
 hold_report before
 
-remove_fillers
-set before [instance_places]
-global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 0
-detailed_placement
+# A round repairs on the global routes' estimates, and at 1 GHz the fast
+# corner kept 1.4 ps of the 8 ps margin once the new cells were routed and
+# extracted. Where any corner ends below the margin, a second round starts
+# from the extracted wires.
+for {set round 1} {$round <= 2} {incr round} {
+  remove_fillers
+  set before [instance_places]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin -setup_margin 0
+  detailed_placement
 
-# nets of every cell that is new or that legalizing moved
-set touched {}
-dict for {name place} [instance_places] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend touched [[$iterm getNet] getName]
+  # nets of every cell that is new or that legalizing moved
+  set touched {}
+  dict for {name place} [instance_places] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [[$iterm getNet] getName]
+      }
     }
   }
-}
-set touched [lsort -unique $touched]
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set touched [lsort -unique $touched]
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco hold: [llength $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extracted
+  hold_report [expr {$round == 1 ? "after" : "after round $round"}]
+
+  set short 0
+  foreach corner $::env(CORNERS) {
+    if {[worst_slack -min -corner $corner] < $margin} {
+      set short 1
+    }
+  }
+  if {!$short} {
+    break
   }
 }
-puts "eco hold: [llength $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-extracted
-hold_report after
 write_db $::env(RESULTS_DIR)/5_route.odb
