@@ -12,6 +12,13 @@ fi
 test -d "$root/rtl" -a -f "$root/model/viq_model.sv" -a -f "$root/tb/viq_tb.sv" \
   || { echo "random-start runs FAILED: no rtl/, model/ or tb/ under $root"; exit 1; }
 period_ns=$(tclsh scripts/grade_period.tcl) || { echo "no clock period for speed grade ${VIQ_GRADE:-850}"; exit 1; }
+
+# The register port's 10 ns clock is asynchronous to clk. Where the period
+# divides it exactly (1 GHz), the bench's two clocks keep one phase, and its
+# register accesses that wait for a reg_clk edge clear of every clk edge never
+# start. clk then runs 2 ps a cycle fast, the bench's 1 ps step on each half
+# period, so that the phase drifts as between real asynchronous clocks.
+period_ns=$(awk -v p="$period_ns" 'BEGIN { r = 10.0 / p; print (r == int(r)) ? p - 0.002 : p }')
 seeds="${*:-3 8}"
 out=build/tb/random_start/$( [ "$root" = . ] && echo checkout || echo "$root" | tr -c 'A-Za-z0-9_\n' '_')${VIQ_GRADE:+_$VIQ_GRADE}
 mkdir -p "$out"
