@@ -170,3 +170,47 @@ idle power of a few ungated flops; the lock with a configuration that
 includes the locked top limits; release 1.1 staying buildable; the scan
 shift script counting longer chains; and the twelve bench runs, into which
 the new tests fit.
+
+
+Speed grade 1 GHz
+-----------------
+
+The 1 GHz grade (revision B's function hardened anew at both levels for a
+1.000 ns ``clk``) was reviewed against the requirements, the whole plan and
+the 850 MHz figures, with cases worked at 1.000 ns. G1, G2 and G4 were
+accepted and fixed in the plan. G3's claim on the cell ceiling does not
+hold, because sign-off applies the ``cells`` setting to the synthesized
+netlist at 1.5 times (release 1.0's 29,020 placed top cells came from a far
+smaller synthesis), but its overflow part was accepted.
+
+==== ========================================= ======== ============================================================ ==============================================
+item failing case                              severity fix                                                          covered by
+==== ========================================= ======== ============================================================ ==============================================
+G1   Port budgets scaled with the period       high     The grade keeps the absolute budgets (530, 590, 470 and      ``viq_top_1g`` sign-off ``sdc`` and ``slack``
+     (451, 502 and 400 ps) let a completion             530 ps), which leave 435, 375 and 495 ps inside the block;   (the SDC's budgets against the locked limits,
+     path of 440 ps inside the block pass at            one file (``constraints/grades.sdc``) gives both grades'     every port path at SS and FF);
+     1.000 ns with +23 ps, yet miss the                 periods, and every port budget stands once.                  ``scripts/flat_timing.sh`` on the grade
+     stated 590 ps external delay by 65 ps.
+     Flight across the core does not shrink
+     with the clock.
+G2   The 850 MHz synthesis (2,039.9 um2)       medium   The slice's outline follows the grade's own synthesis at     floorplan check in CI on the grade's slice
+     fills the fixed slice core to 52.0%; a             52% (``flow/viq_slice/outline.tcl``); the top's outline,     (utilization, aspect, keep-out, pin side);
+     synthesis 5% larger starts at 54.6%,               pins and bumps stay, and the difference is taken from the    ``viq_top_1g`` sign-off ``frozen`` (ports,
+     which the floorplan check rejects.                 channels and the spine. No outline goal is locked for the    pins, pin order and outline against revision
+                                                        grade's slice.                                               B's routed top)
+G3   The top's global route never ended        medium   The grade's overflow is held to release 1.0's figures (39    the global-route log of both levels, in
+     without overflow (39 tracks at 29,020              tracks at the top, 4 in the slice), with none as the aim     Vilaine-IQ runs, 1 GHz grade; the slice's
+     cells, 391 at 21,970), and a shorter               and the cause of what remains recorded.                      outline is shaped to give the spine more
+     cycle adds repeaters.                                                                                           horizontal tracks
+G4   With release 1.2's delays at 1.000 ns     medium   The grade starts with a census of release 1.2's routed       Vilaine-IQ runs, 1 GHz census (run 49);
+     the slice is at -141.7 ps and the top at           layouts timed at 1.000 ns at both levels and flat, failing   sign-off ``slack`` of ``viq_slice_1g`` and
+     -107.9 ps, while the plan named means              paths grouped by class, and the closure plan set from it.    ``viq_top_1g``
+     for the slice's loop and the broadcast             Setup of at least 0 is the condition for calling the grade
+     only.                                              1 GHz.
+==== ========================================= ======== ============================================================ ==============================================
+
+Found sound: idle (about 8% of full load with the SLVT share at its cap) and
+partial load (about 30%) at 1 GHz; the static drop at the 1 GHz full load
+(about 0.98% top, 0.28% slice, 1.77% combined at 1.25 times); the
+cross-slice wakeup bound in cycles; scan shift at 100 MHz; the register-port
+crossing; the SLVT cap.
