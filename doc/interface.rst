@@ -55,7 +55,7 @@ lane 0, ``cmpl_tag[8:0]`` is pipe 0).
 ================= ===== ========= ========= ===================================================
 port              dir   width     clock     use
 ================= ===== ========= ========= ===================================================
-``clk``           in    1                   core clock, 850 MHz
+``clk``           in    1                   core clock, 850 MHz or 1 GHz by speed grade
 ``rst_n``         in    1                   core reset, active low
 ``disp_valid``    in    6         clk       one per lane, lane 0 oldest
 ``disp_op``       in    432       clk       op words
@@ -84,6 +84,24 @@ Every output is driven from a register, except ``issue_valid`` and
 ``issue_op``, which are each slice's issue register routed through the top and
 masked while a flush is pending. Outputs are defined (not X) from the second
 cycle of ``rst_n`` low onwards.
+
+The block is built in two speed grades with the same function, ports, pins
+and register map. The port budgets are given outside the block, from the
+rising edge of ``clk`` at the block's registers, and are the same in both
+grades, because most of each is flight time across the core. The register
+port's budgets are 45% of the 10 ns ``reg_clk`` period in both grades.
+
+===================================== ============== ============== ================================
+ports                                 850 MHz        1 GHz          budget outside the block
+===================================== ============== ============== ================================
+``clk`` period                        1.176 ns       1.000 ns
+``disp_valid``, ``disp_op`` in        530 ps         530 ps         input delay
+``disp_ready`` out                    530 ps         530 ps         output delay
+``flush_ack`` in, ``flush_req`` out   530 ps         530 ps         input and output delay
+``cmpl_valid``, ``cmpl_tag`` in       590 ps         590 ps         input delay
+``issue_valid``, ``issue_op`` out     470 ps         470 ps         output delay
+``reg_*`` in and out                  4.5 ns         4.5 ns         input and output delay
+===================================== ============== ============== ================================
 
 
 Dispatch
