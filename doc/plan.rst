@@ -391,3 +391,131 @@ flops, so the ECO adds 119 cells and removes 87, within the 150 that
 revision B allows. The top grows from 21,970 to 22,002 placed and routed
 cells, against a ceiling of 22,120 for revision B (Vilaine-IQ design
 review, E1).
+
+Speed grade 1 GHz
+-----------------
+
+The 1 GHz grade is revision B's function hardened anew at both levels for a
+1.000 ns ``clk``: the release's RTL with revision B's patch, in the copy
+that ``make revb-source`` builds, synthesized and laid out with the grade's
+constraints. It drops into the chip where revision B stands, with the same
+outline, ports, pin shapes, pin order and bumps. ``make grade-1g`` builds it
+in ``build/slice_1g`` and ``build/top_1g``, beside the 850 MHz grade, whose
+sources, scripts and figures do not change. ``VIQ_GRADE=1g`` selects the
+grade's period in ``constraints/grades.sdc``, which both grades read, so
+each period and port budget stands in one place.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets stay absolute, because most of each is flight time
+across the core. After the 35 ps of setup uncertainty they leave the block:
+
+================================= ====== ======= =======================
+ports                             budget 850 MHz 1 GHz, inside the block
+================================= ====== ======= =======================
+``disp_*``, ``flush_ack`` in      530 ps 611 ps  435 ps
+``cmpl_*`` in                     590 ps 551 ps  375 ps
+``issue_*`` out                   470 ps 671 ps  495 ps
+``disp_ready``, ``flush_req`` out 530 ps 611 ps  435 ps
+``reg_*`` in and out              45%    5.5 ns  5.5 ns of ``reg_clk``
+================================= ====== ======= =======================
+
+The slice's budgets are derived again from the top's floorplan (Vilaine-IQ
+constraints, Slice port budgets). The top's share of each path is made of
+cell and wire delays that do not scale with the clock, so the absolute
+budgets stay, and those set at half the period follow it:
+
+======================================= ======= ====== =========================================
+slice ports                             850 MHz 1 GHz  rule at 1 GHz
+======================================= ======= ====== =========================================
+``wr_*``, ``wake_*``, ``cfg_hold``,     300 ps  300 ps the top's 270 ps from the spine centre;
+``cfg_flush`` in                                       the slice keeps 665 ps before setup
+``sbq_done``, ``sbq_ready``,            588 ps  500 ps half the period, above the top's 400 ps
+``cfg_wd_count``, ``cfg_gate_force``,                  from the west end
+``cfg_inject``, ``rst_n`` in
+``iss_valid``, ``iss_op`` out           750 ps  750 ps the top's 250 ps, the 470 ps issue budget
+                                                       and 30 ps of skew; the slice keeps 215 ps
+``sbq_valid``, ``sbq_tag``, ``stat_*``, 588 ps  500 ps half the period, above the top's 410 ps
+``err_*`` out                                          to a register at the west end
+``scan_*``                              850 ps  750 ps the top's 45% (450 ps) and 300 ps of wire
+======================================= ======= ====== =========================================
+
+The boundary register skew stays at 30 ps at SS and FF. The registers on
+port paths at both levels must be clocked within 30 ps of the mean arrival
+that the budgets count from, because every budget above holds 30 ps for it.
+
+Floorplan
+~~~~~~~~~
+
+=========================== ==================== =============================================================
+item                        figure               derivation
+=========================== ==================== =============================================================
+slice synthesis at 1.000 ns 2,046.8 um2          13,887 cells, 0.3% above the 850 MHz synthesis
+slice core                  69.714 x 58.590 um   2,046.8 um2 at 52% plus the 12.16 um square round the
+                                                 keep-out, 1.19 times as wide as high, in whole sites and rows
+slice die                   71.874 x 60.750 um   four rows round the core
+keep-out                    10 x 10 um, M1 to M5 30% of the core width from the west edge, mid-height
+slice pins                  south edge           the same order and layers, spread over the wider edge
+top die                     319.950 x 173.340 um release 1.2's, kept
+columns                     22.752 to 317.250 um the outer edges of release 1.2's columns
+channels                    2.3 um               (294.5 um - 4 x 71.874 um) / 3; no rows, and the top's
+                                                 wires cross the slices on M7
+spine                       46.4 um              173.340 um - 2 x 2.7 um - 2 x 60.750 um, against 36.2 um
+                                                 at 850 MHz
+=========================== ==================== =============================================================
+
+The spine carries all of the top's horizontal wiring, because the slices
+block M1 to M6 and M7 runs north to south. With the 850 MHz slice's square
+outline the grade's first layout left 524 tracks over capacity on M2, M4
+and M6 in the middle of the spine, each at a column of the grid's stacks
+under an M7 strap. The slice is therefore drawn wider than high, up to the
+1.2:1 that the requirements allow, and the height it gives up goes to the
+spine, which gains 28% more horizontal tracks. The channels, which hold no
+cells, give up the width.
+
+Clock, threshold voltages and closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock structure is release 1.2's: the trunk along the spine, a tap for
+each column, each slice's root gate beside its clock pin, and the same
+trims of taps and slice pins. The grade's top builds the tree below the
+taps of ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` alone. A branch of small
+buffers, built to bring a few ungated port registers to the gated trees'
+latency, scales with the corner apart from the rest because its delay is
+mostly wire, and at 1.000 ns that put the completion port's registers 57 ps
+before the mean arrival at SS and 30 ps after it at FF.
+
+Synthesis maps to RVT, LVT and SLVT at 1.000 ns, and the repairs of the
+layout pick among them by slack, so SLVT lands where the paths are short of
+time. The share stays under the 32% cap at both levels (Vilaine-IQ runs,
+1 GHz grade). Useful skew is not used: the loop starts and ends on the
+ready registers, which skew cannot shorten.
+
+The census (Vilaine-IQ runs, 1 GHz census) put the slice's loop at
+-91.8 ps, the write and wakeup inputs at -129.4 ps and the top's completion
+port and broadcast at about -108 ps on release 1.2's layouts. Synthesis,
+placement and repair at the grade's period closed the slice at its first
+layout, with the loop's cells placed together and on SLVT where they were
+short, so the loop was not fenced. The top needed the spine's height, the
+tree above, and a second round of the hold ECO on its routed database.
+
+Every other target of the grade is in cycles or ratios and carries over:
+throughput, the cross-slice wakeup bound, idle and partial power as shares
+of the 1 GHz full load, and the static drop, which is judged at the 1 GHz
+full load against the same 0.6% and 1.8% shares.
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-1g`` runs the project's scripts on the grade's sign-off
+runs and on revision B's sources, with ``VIQ_GRADE=1g``: scan shift, the
+four-state and random-start simulations, the SLVT share, flat timing,
+boundary skew, the power ratios and the drop at 1.25 times full load. The
+bench of the power and random-start runs takes the grade's period. The
+register port's 10 ns clock is asynchronous to ``clk``, and at exactly
+1.000 ns the bench's two clocks would keep one phase, so that its register
+accesses that wait for a ``reg_clk`` edge clear of every ``clk`` edge never
+start. The random-start runs therefore take ``clk`` at 0.998 ns, the
+bench's 1 ps step off each half period. Sign-off's own bench runs at the
+design file's 1.176 ns, and its workload for power at 1.000 ns.
