@@ -451,8 +451,9 @@ the top's logic is densest.
 Hand-off
 --------
 
-``make handoff`` copies the hand-off of both levels and of revision B's top
-from the finished layouts of the sign-off run into ``build/handoff/views/``,
+``make handoff`` copies the hand-off of both levels, of revision B's top and
+of the 1 GHz grade's two levels (``viq_slice_1g``, ``viq_top_1g``) from the
+finished layouts of the sign-off run into ``build/handoff/views/``,
 one folder for each, with a manifest that lists every file with its size and
 checksum, the commit, and the layouts it came from. It never rebuilds a
 layout, so ``make signoff`` comes first.
@@ -461,18 +462,19 @@ layout, so ``make signoff`` comes first.
 item                            level                                    corners or modes
 =============================== ======================================== ==========================================
 routed database                 ``viq_top``, ``viq_top_revb``,
-                                ``viq_slice``
-GDS                             each top with the slices merged in,
-                                ``viq_slice``
-DEF                             each top, ``viq_slice``
-final netlist                   each top, ``viq_slice``, without
+                                ``viq_top_1g``, ``viq_slice``,
+                                ``viq_slice_1g``
+GDS                             each top with its slices merged in,
+                                each slice
+DEF                             each top, each slice
+final netlist                   each top, each slice, without
                                 physical-only cells
-SPEF                            each top, ``viq_slice``, the sign-off     slow (SS), typical (TT), fast (FF)
+SPEF                            each top and slice, the sign-off         slow (SS), typical (TT), fast (FF)
                                 run's own
-SDC                             each top, ``viq_slice``                  ``func``, ``shift``
-abstract (LEF)                  ``viq_slice``
-timing views (Liberty)          ``viq_slice``                            slow, typical, fast
-manifest                        all three
+SDC                             each top and slice                       ``func``, ``shift``
+abstract (LEF)                  ``viq_slice``, ``viq_slice_1g``
+timing views (Liberty)          ``viq_slice``, ``viq_slice_1g``          slow, typical, fast
+manifest                        all five
 =============================== ======================================== ==========================================
 
 Each SPEF is the one that the sign-off run extracted and judged the level's
@@ -513,6 +515,41 @@ file names carry ``viq_top_revb``, but the design inside is still
 ``viq_top``. The constraints, the port budgets and the scan and test modes
 are unchanged. The new flops sit on five leaf nets of the top's ungated
 ``clk`` tree, at most three on each, and were timed with the rest.
+
+
+Speed grade 1 GHz
+-----------------
+
+The 1 GHz grade has revision B's function and register map and drops into
+the chip where revision B stands: the top's outline, ports, pin shapes and
+layers, pin order and bump map are revision B's, which the grade's sign-off
+checks against revision B's routed top (``[frozen]`` in
+``signoff/viq_top_1g.toml``). The port budgets are the same absolute
+figures (Vilaine-IQ interface, Ports). What differs lies inside the
+outline.
+
+======================================= ======================================= =======================================
+item                                    revision B, 850 MHz                     1 GHz grade
+======================================= ======================================= =======================================
+``clk``                                 1.176 ns                                1.000 ns
+slice outline                           66.096 x 65.880 um                      71.874 x 60.750 um
+slice columns                           22.752 to 317.232 um                    22.752 to 317.250 um
+channels between columns                9.936 to 10.080 um                      2.286 to 2.430 um
+spine between the rows                  36.2 um                                 46.4 um
+views to take                           ``build/handoff/views/viq_top_revb``    ``build/handoff/views/viq_top_1g``
+slice views                             ``build/handoff/views/viq_slice``       ``build/handoff/views/viq_slice_1g``
+sign-off configurations                 ``viq_top_revb``, ``viq_slice``         ``viq_top_1g``, ``viq_slice_1g``
+======================================= ======================================= =======================================
+
+Take both levels' views of one grade together: the 1 GHz top is laid out
+round the 1 GHz slice, whose outline and timing views differ from the
+850 MHz slice's, and the two grades' slices cannot be exchanged. The file
+names carry ``_1g``, but the designs inside are ``viq_top`` and
+``viq_slice``. The grade's SDC files are written with ``VIQ_GRADE=1g``,
+and the project's mode files give the grade's constraints only with that
+variable set (Vilaine-IQ constraints, Speed grades). The monitor keep-out
+stands at the same place relative to each slice's core: 30% of its width
+from the west edge, at mid-height.
 
 
 Open items
