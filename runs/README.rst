@@ -53,7 +53,26 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 48  viq_top_r  65b7aa1 release 1.2, PASS       +68.1   0      +10.5 (FF)     287      0     3,114     revb_eco.rst
 49  viq_slice  65b7aa1 1 GHz census            -129.4  \-     +11.2 (FF)     \-       \-    2,501     census_1g.rst
 49  viq_top_r  65b7aa1 1 GHz census            -107.9  \-     +10.5 (FF)     \-       \-    3,114     census_1g.rst
+50  slice_1g   \-      sign-off timing, 1:1    +14.7   0      +10.7 (FF)     2        0     \-        grade_1g.rst
+51  top_1g     \-      sign-off timing         -14.2   \-     \-             524      0     \-        grade_1g.rst
+52  top_1g     \-      global route, 0.32      -62.9   -2,075 -30.7 (est.)   287      \-    \-        grade_1g.rst
+53  top_1g     \-      global route, kept      -95.8   -3,488 -47.8 (est.)   208      \-    \-        grade_1g.rst
+54  top_1g     \-      sign-off timing, 1.15:1 -9.5    \-     \-             38       0     \-        grade_1g.rst
+55  top_1g     \-      sign-off timing, tree   +2.4    0      +10.0 (FF)     43       0     \-        grade_1g.rst
+56  top_1g     \-      sign-off timing, 1.19:1 met     0      +1.2 (FF)      21       0     \-        grade_1g.rst
+57  slice_1g   673dfdd sign-off, record        +10.6   0      +8.9 (FF)      1        0     2,564     grade_1g.rst
+57  top_1g     673dfdd sign-off, record        +4.7    0      +9.8 (FF)      21       0     3,069     grade_1g.rst
+58  viq_slice  673dfdd clean checkout, PASS    +34.3   0      +11.2 (FF)     4        0     2,501     grade_1g.rst
+58  viq_top    673dfdd clean checkout, PASS    +70.1   0      +10.5 (FF)     391      0     3,107     grade_1g.rst
+58  viq_top_r  673dfdd clean checkout, PASS    +68.1   0      +10.5 (FF)     287      0     3,114     grade_1g.rst
+58  slice_1g   673dfdd release 1.3, PASS       +10.6   0      +8.9 (FF)      1        0     2,564     grade_1g.rst
+58  top_1g     673dfdd release 1.3, PASS       +4.7    0      +9.8 (FF)      21       0     3,069     grade_1g.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
+
+Runs 50 to 57 are the 1 GHz grade on the working build, from the scripts
+as they stood before the commits from ed80db3 to 673dfdd; run 57's layouts
+are those of 673dfdd, whose record they wrote. Their WNS and hold after
+global routing (runs 52 and 53) are the flow's figures after the clock tree.
 
 Run 47 is revision B's ECO and its sign-off on the working build, at the
 commits from 2394c82 to f0a3c83 with the bench patch not yet committed; it
