@@ -183,6 +183,10 @@ figures. From the run's log::
     SIGNOFF PASS viq_top_revb: 32 passed; not applicable: antenna, faults
     SIGNOFF PASS viq_top_1g: 32 passed; not applicable: antenna, faults
 
+``signoff run --release`` on each configuration in the same build then
+gave SIGNOFF PASS on all five (exit 0), the tops' runs three at a time in
+57 minutes, the DRC windows most of it.
+
 The two grades side by side, run 58:
 
 ================================== ============== ============== ============== ==============
