@@ -24,8 +24,13 @@ for file in "$slice" $top; do
   [ -s "$file" ] || { echo "missing netlist $file"; exit 1; }
 done
 
+# scan flops, less the spares that no change has used (scan input still tied)
 scan_flops() {
-  grep -cE '^[[:space:]]*SDFH[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)[[:space:]]' "$1" || true
+  awk '
+    /^[[:space:]]*SDFH[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)[[:space:]]/ { inside = 1; text = "" }
+    inside { text = text $0 }
+    inside && /\);/ { inside = 0; if (text !~ /\.SI\(spare_[0-9]+_tie_lo\)/) count++ }
+    END { print count + 0 }' "$1"
 }
 
 failed=0

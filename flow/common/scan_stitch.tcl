@@ -68,8 +68,9 @@ proc stitch {block chain order} {
 }
 
 set flops {}
+# spare flops (named spare_*) stay out of every chain until an ECO uses one
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }

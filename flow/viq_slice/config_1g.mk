@@ -9,3 +9,9 @@ SLICE_SYNTH_COUNTS ?= $(VIQ_ROOT)/build/slice_1g/synth/viq_slice.counts
 SLICE_ASPECT = 1.19
 export DIE_AREA := $(shell tclsh $(SLICE_FLOW)/outline.tcl die $(SLICE_SYNTH_COUNTS) $(SLICE_ASPECT))
 export CORE_AREA := $(shell tclsh $(SLICE_FLOW)/outline.tcl core $(SLICE_SYNTH_COUNTS) $(SLICE_ASPECT))
+
+# Spare cells for metal-only changes, after global placement: 30 islands on
+# a 6 x 5 grid over the core, about 2% of the cell area (Vilaine-IQ plan,
+# Spare cells). The rows stop at the keep-out, so none lands in it.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
+export SPARE_GRIDS = {core 6 5}

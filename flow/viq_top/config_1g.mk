@@ -13,3 +13,12 @@ export KEPT_PINS_DEF
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins_kept.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins_kept.tcl
 
+
+# Spare cells for metal-only changes, after global placement: 24 islands on
+# a 12 x 2 grid over the spine and 12 on a 4 x 3 grid over the register
+# file, error unit and flush unit, where register and error changes land;
+# about 2% of the cell area (Vilaine-IQ plan, Spare cells).
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
+export SPARE_GRIDS = {wide 12 2}
+export SPARE_DENSE_PREFIXES = u_regs. u_error. u_flush. u_regport.
+export SPARE_DENSE_GRID = 4 3

@@ -15,7 +15,8 @@ proc scan_flops {clock} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[$inst findITerm SI] ne "NULL"} {
+    # spare flops (named spare_*) stay out of every chain until an ECO uses one
+    if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }
