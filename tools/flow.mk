@@ -34,6 +34,8 @@ GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 GRADE_SOURCE = $(if $(GRADE),$(BUILD_DIR)/revb/source/design.json)
 GRADE_RTL_ROOT = $(if $(GRADE),$(BUILD_DIR)/revb/source/)
 GRADE_STAMP = $(if $(GRADE),echo grade $(GRADE),true)
+# the 1 GHz grade's base layers carry spare cells, placed after global placement
+SPARE_FILES = $(if $(GRADE),flow/common/spares.tcl)
 ifneq ($(GRADE),)
 export VIQ_GRADE = $(GRADE)
 endif
@@ -129,7 +131,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(slice_DIR)/stamps/floorplan
 	$(ORFS_SLICE) do-1_synth do-floorplan
 
 $(slice_DIR)/stamps/place: FORCE | $(SLICE_RESULTS)/2_floorplan.odb
-	$(call content_stamp,$(slice_DIR)/stamps/floorplan $(SLICE_SETTINGS) flow/common/scan_stitch.tcl,$(ORFS_STAMP))
+	$(call content_stamp,$(slice_DIR)/stamps/floorplan $(SLICE_SETTINGS) flow/common/scan_stitch.tcl $(SPARE_FILES),$(ORFS_STAMP))
 
 $(SLICE_RESULTS)/3_place.odb: $(slice_DIR)/stamps/place
 	$(ORFS_SLICE) do-place

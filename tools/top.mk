@@ -85,7 +85,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 # scan chains, global and detailed placement
 $(TOP_STAMPS)/place: FORCE | $(TOP_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(TOP_STAMPS)/floorplan flow/viq_top/scan_stitch.tcl flow/viq_top/pins.tcl tools/top_place.tcl \
-	  $(TOP_GRADE_FILES),$(TOP_STAMP))
+	  $(TOP_GRADE_FILES) $(SPARE_FILES),$(TOP_STAMP))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 	$(ORFS_TOP) do-place

@@ -1,0 +1,98 @@
+# Revision C: revision B's patched copy patched again, its synthesis at the
+# 1 GHz grade, and the metal-only ECO on the grade's routed top. Included
+# after revb.mk. The grade's base build is never changed here.
+revc_goal := $(.DEFAULT_GOAL)
+
+REVC_DIR = $(BUILD_DIR)/revc_1g
+REVC_WORK = $(abspath $(REVC_DIR))
+REVC_RESULTS = $(REVC_WORK)/results
+REVC_LOGS = $(REVC_WORK)/logs
+REVC_STAMPS = $(REVC_DIR)/stamps
+REVC_SOURCE = $(REVC_DIR)/source
+REVC_PATCHES = eco/revc_rtl.patch $(wildcard eco/revc_bench.patch eco/revc_checks.patch) eco/revc_design.patch
+
+# sources: revision B's copy, patched again
+$(REVC_STAMPS)/source: FORCE | $(REVB_SOURCE)/design.json
+	$(call content_stamp,$(REVB_STAMPS)/source $(REVC_PATCHES),true)
+
+$(REVC_SOURCE)/design.json: $(REVC_STAMPS)/source
+	rm -rf $(REVC_SOURCE) && mkdir -p $(REVC_SOURCE)
+	cp -r $(REVB_SOURCE)/rtl $(REVB_SOURCE)/tb $(REVB_SOURCE)/model $(REVB_SOURCE)/design.json $(REVC_SOURCE)/
+	for patch in $(REVC_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(REVC_SOURCE) < $$patch || exit 1; done
+
+# synthesis of the copy, with the grade's top settings (GRADE=1g)
+revc_RTL = $(patsubst $(GRADE_RTL_ROOT)rtl/%,$(REVC_SOURCE)/rtl/%,$(top_RTL))
+REVC_NETLIST = $(REVC_DIR)/synth/viq_top.v
+REVC_SYNTH_WORDS = top $(top_TOP) out $(REVC_DIR)/synth sdc $(top_SDC) threads $(THREADS) \
+  blackboxes "$(top_BOXES)" macro_libs "$(top_MACRO_LIBS)" dont_use "$(VIQ_DONT_USE)" libs "$(SLOW_LIBS)" rtl "$(revc_RTL)"
+
+$(REVC_STAMPS)/synth: FORCE | $(REVC_SOURCE)/design.json
+	@test "$(GRADE)" = 1g || { echo "revision C is built at the 1 GHz grade: GRADE=1g"; exit 1; }
+	$(call content_stamp,$(revc_RTL) $(top_SDC) $(wildcard constraints/$(top_TOP)_*.sdc) $(SHARED_SDC) \
+	  tools/synth.tcl flow/common/asap7.mk $(SLOW_LIBS) $(top_MACRO_LIBS),$(GATESYN) --version; echo '$(REVC_SYNTH_WORDS)'; $(GRADE_STAMP))
+
+$(REVC_NETLIST): $(REVC_STAMPS)/synth
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl $(REVC_SYNTH_WORDS) > $(REVC_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(REVC_DIR)/synth/synth.log; exit 1; }
+	@if grep -E "SDC-0[0-9][0-9]" $(REVC_DIR)/synth/synth.log; then \
+	  echo "constraints that synthesis could not apply"; rm -f $@; exit 1; fi
+	@cat $(REVC_DIR)/synth/$(top_TOP).counts
+
+# the ECO, on a copy of the base's routed database
+ORFS_REVC = $(ORFS_TOP_ROUTE) WORK_HOME=$(REVC_WORK) RESULTS_DIR=$(REVC_RESULTS) LOG_DIR=$(REVC_LOGS) \
+  REPORTS_DIR=$(REVC_WORK)/reports OBJECTS_DIR=$(REVC_WORK)/objects SYNTH_NETLIST_FILES=$(abspath $(REVC_NETLIST))
+
+$(REVC_STAMPS)/eco: FORCE | $(REVC_NETLIST) $(TOP_FINAL_DEF)
+	$(call content_stamp,$(REVC_STAMPS)/synth $(TOP_RESULTS)/6_final.odb flow/viq_top/eco_revc.tcl,$(TOP_STAMP))
+
+$(REVC_RESULTS)/5_route.odb: $(REVC_STAMPS)/eco
+	@mkdir -p $(REVC_RESULTS) $(REVC_LOGS)
+	cp $(TOP_RESULTS)/6_final.odb $(REVC_RESULTS)/revc_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(REVC_RESULTS)/revc_start.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(REVC_RESULTS)/5_route.sdc
+	$(ORFS_REVC) run RUN_SCRIPT=$(VIQ_ROOT)/flow/viq_top/eco_revc.tcl RUN_LOG_NAME_STEM=5_1_revc \
+	  > /dev/null || { tail -20 $(REVC_LOGS)/5_1_revc.log; exit 1; }
+	@grep -E "^eco|DRT-0199" $(REVC_LOGS)/5_1_revc.log | tail -12
+
+# final report, the DEF that sign-off reads, GDS and picture, as for the base
+REVC_FINAL_DEF = $(REVC_DIR)/viq_top_final.def
+REVC_GDS = $(REVC_DIR)/viq_top.gds
+REVC_PICTURE = $(REVC_DIR)/viq_top_routed.png
+
+$(REVC_STAMPS)/final: FORCE | $(REVC_RESULTS)/5_route.odb
+	$(call content_stamp,$(REVC_STAMPS)/eco flow/viq_top/layer_rc.tcl flow/viq_top/write_final.tcl,$(TOP_STAMP))
+
+$(REVC_FINAL_DEF): $(REVC_STAMPS)/final
+	$(ORFS_REVC) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	RESULTS_DIR=$(REVC_RESULTS) FINAL_DEF=$(abspath $@) \
+	  $(LAYPNR) -no_init -threads $(TOP_THREADS) -exit flow/viq_top/write_final.tcl > $(REVC_LOGS)/6_write_final.log 2>&1 \
+	  || { tail -20 $(REVC_LOGS)/6_write_final.log; exit 1; }
+
+$(REVC_STAMPS)/gds: FORCE | $(REVC_FINAL_DEF)
+	$(call content_stamp,$(REVC_STAMPS)/final $(SLICE_COPY)/viq_slice.gds flow/viq_top/gds_check.py,$(TOP_STAMP); klayout -v)
+
+$(REVC_GDS): $(REVC_STAMPS)/gds
+	$(ORFS_REVC) do-gds
+	cp $(REVC_RESULTS)/6_final.gds $@
+	klayout -b -r flow/viq_top/gds_check.py -rd gds=$@ -rd layout_def=$(REVC_FINAL_DEF) -rd top=$(top_TOP)
+
+$(REVC_STAMPS)/picture: FORCE | $(REVC_FINAL_DEF)
+	$(call content_stamp,$(REVC_STAMPS)/final flow/viq_top/image.tcl,$(OPENROAD) -version)
+
+$(REVC_PICTURE): $(REVC_STAMPS)/picture
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(CELL_LEFS) $(abspath $(SLICE_COPY)/viq_slice.lef)' \
+	  IMAGE_DEF=$(REVC_FINAL_DEF) IMAGE_PNG=$@ \
+	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/viq_top/image.tcl > $(REVC_LOGS)/6_picture.log 2>&1 \
+	  || { tail -20 $(REVC_LOGS)/6_picture.log; exit 1; }
+
+.PHONY: revc-source revc-synth revc-eco revc-final revc-gds revc-picture revc-layout
+revc-source: $(REVC_SOURCE)/design.json
+revc-synth: $(REVC_NETLIST)
+revc-eco: $(REVC_RESULTS)/5_route.odb
+revc-final: $(REVC_FINAL_DEF)
+revc-gds: $(REVC_GDS)
+revc-picture: $(REVC_PICTURE)
+revc-layout: revc-gds revc-picture
+
+.DEFAULT_GOAL := $(revc_goal)
