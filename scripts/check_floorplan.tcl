@@ -69,7 +69,8 @@ proc setting {name} {
   dict get $::settings $name
 }
 
-set setting_names {CORE_UTILIZATION CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER ADDITIONAL_LEFS FOOTPRINT_TCL}
+set setting_names {CORE_UTILIZATION CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER ADDITIONAL_LEFS FOOTPRINT_TCL
+  POST_GLOBAL_PLACE_TCL}
 set settings {}
 if {[catch {set settings [read_settings $env(FLOORPLAN_CONFIG) $setting_names]} message]} {
   puts "FAIL flow_settings $env(FLOORPLAN_CONFIG) unreadable: [lindex [split $message \n] 0] (the flow's config.mk)"
@@ -155,6 +156,11 @@ proc is_hard_block {inst} {
 proc is_synchronizer {inst} {
   set name [string map {\\ ""} [$inst getName]]
   expr {[regexp {(^|[./])u_(first|second)$} $name] && [regexp {^DFF} [master_name $inst]]}
+}
+
+# Spare cells carry the prefix that the chain stitchers skip.
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
 }
 
 proc is_first_stage {inst} {
@@ -570,8 +576,13 @@ proc scan_flop_items {} {
     set missing {}
     set repeated {}
     set total 0
+    set spares 0
     foreach inst [$::block getInsts] {
       if {![is_scan_flop $inst]} {
+        continue
+      }
+      if {[is_spare $inst] && ![dict exists $count $inst]} {
+        incr spares
         continue
       }
       incr total
@@ -584,7 +595,7 @@ proc scan_flop_items {} {
     if {[llength $missing] > 0 || [llength $repeated] > 0} {
       list 0 "[llength $missing] of $total outside every chain ([few $missing]), [llength $repeated] in two chains"
     } else {
-      list 1 "$total of $total"
+      list 1 "$total of $total[expr {$spares ? ", $spares unused spare flops exempt" : ""}]"
     }
   }
 
@@ -635,8 +646,15 @@ proc scan_flop_items {} {
         }
       }
     }
+    set chained {}
+    dict for {bit chain} $::walked {
+      foreach inst [lindex $chain 0] {
+        dict set chained $inst 1
+      }
+    }
     set missing {}
     set total 0
+    set spares 0
     foreach inst [$::block getInsts] {
       if {[is_scan_flop $inst] || [is_clock_gate $inst]} {
         set pin SE
@@ -649,6 +667,11 @@ proc scan_flop_items {} {
       if {$iterm eq "NULL"} {
         continue
       }
+      # unused spare flops have SE tied low
+      if {[is_spare $inst] && ![dict exists $chained $inst]} {
+        incr spares
+        continue
+      }
       incr total
       if {![dict exists $reached $iterm]} {
         lappend missing "[$inst getName]/$pin"
@@ -657,7 +680,7 @@ proc scan_flop_items {} {
     if {[llength $missing] > 0} {
       list 0 "[llength $missing] of $total not reached: [few $missing]"
     } else {
-      list 1 "$total of $total"
+      list 1 "$total of $total[expr {$spares ? ", $spares unused spare flops exempt" : ""}]"
     }
   }
 }
@@ -766,6 +789,139 @@ proc netlist_area {file} {
     error "no library cell in $file"
   }
   return $area
+}
+
+# spare islands
+proc spares_planned {} {
+  if {![dict exists $::settings POST_GLOBAL_PLACE_TCL]} {
+    return 0
+  }
+  foreach script [dict get $::settings POST_GLOBAL_PLACE_TCL] {
+    if {[regexp {(^|/)spares\.tcl$} $script]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  expr {wide([$master getWidth]) * [$master getHeight]}
+}
+
+# Every island holds this mix, at x1 or x2 drive. Masters are compared
+# without their threshold suffix, which the next item holds.
+set spare_mix {
+  flop_1 SDFHx1 flop_2 SDFHx1 nand2_1 NAND2x1 nand2_2 NAND2x1 nor2_1 NOR2x1 nor2_2 NOR2x1
+  inv_1 INVx1 inv_2 INVx1 aoi22_1 AOI22x1 oai22_1 OAI22x1 xor2_1 XOR2x1 buf_1 BUFx2 tie TIELOx1
+}
+
+proc spare_items {has_keepout keepout} {
+  if {![spares_planned]} {
+    note "spares not checked: the flow's settings place none"
+    return
+  }
+
+  set islands {}
+  set spare_area 0
+  set other_area 0
+  foreach inst [$::block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> island member]} {
+      dict set islands $island $member $inst
+      set spare_area [expr {$spare_area + [cell_area $inst]}]
+    } elseif {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      set other_area [expr {$other_area + [cell_area $inst]}]
+    }
+  }
+  set square [expr {double($::micron) * $::micron}]
+  figure spare_islands [dict size $islands]
+  figure spare_area_um2 [format %.2f [expr {$spare_area / $square}]]
+  figure spare_other_cell_area_um2 [format %.2f [expr {$other_area / $square}]]
+
+  if {[dict size $islands] == 0} {
+    foreach name {spare_islands spare_mix spare_keepout spare_vt spare_share} {
+      item $name "spare islands, as the flow's settings ask" {
+        list 0 "no spare_NN_ cell in the layout"
+      }
+    }
+    return
+  }
+
+  item spare_islands "at least one island, each placed" {
+    set unplaced {}
+    dict for {island members} $islands {
+      dict for {member inst} $members {
+        if {![$inst isPlaced]} {
+          lappend unplaced [$inst getName]
+        }
+      }
+    }
+    list [expr {[llength $unplaced] == 0}] \
+      "[dict size $islands] islands[expr {[llength $unplaced] ? ", unplaced: [few $unplaced]" : ""}]"
+  }
+
+  item spare_mix "2 flop, 2 nand2, 2 nor2, 2 inv, aoi22, oai22, xor2, buf and tie in every island" {
+    set wrong {}
+    dict for {island members} $islands {
+      foreach {member stem} $::spare_mix {
+        if {![dict exists $members $member]} {
+          lappend wrong "spare_${island}_$member missing"
+        } elseif {![regexp "^${stem}_ASAP7_75t_(R|L|SL)\$" [master_name [dict get $members $member]]]} {
+          lappend wrong "spare_${island}_$member is [master_name [dict get $members $member]]"
+        }
+      }
+      foreach member [dict keys $members] {
+        if {![dict exists $::spare_mix $member]} {
+          lappend wrong "spare_${island}_$member unexpected"
+        }
+      }
+    }
+    list [expr {[llength $wrong] == 0}] \
+      [expr {[llength $wrong] ? "[llength $wrong] wrong: [few $wrong]" : "[dict size $islands] islands of 13 cells"}]
+  }
+
+  if {$has_keepout} {
+    item spare_keepout "no spare cell over the keep-out" {
+      if {$keepout eq ""} {
+        error "no keep-out found"
+      }
+      set inside {}
+      dict for {island members} $islands {
+        dict for {member inst} $members {
+          if {[overlap_area $keepout [rect [$inst getBBox]]] > 0} {
+            lappend inside [$inst getName]
+          }
+        }
+      }
+      list [expr {[llength $inside] == 0}] "[llength $inside] inside[expr {[llength $inside] ? ": [few $inside]" : ""}]"
+    }
+  }
+
+  item spare_vt "no SLVT spare" {
+    set fast {}
+    set count 0
+    dict for {island members} $islands {
+      dict for {member inst} $members {
+        incr count
+        if {[string match *_75t_SL [master_name $inst]]} {
+          lappend fast "[$inst getName] [master_name $inst]"
+        }
+      }
+    }
+    list [expr {[llength $fast] == 0}] \
+      [expr {[llength $fast] ? "[llength $fast] SLVT: [few $fast]" : "$count spare cells, none SLVT"}]
+  }
+
+  item spare_share "spares 1.5% to 2.5% of the other standard cells' area" {
+    if {$other_area == 0} {
+      error "no other standard cell"
+    }
+    set percent [expr {100.0 * $spare_area / $other_area}]
+    figure spare_share_pct [format %.2f $percent]
+    list [expr {$percent >= 1.5 && $percent <= 2.5}] [format "%.2f%%, %.2f of %.2f um2" $percent \
+      [expr {$spare_area / $square}] [expr {$other_area / $square}]]
+  }
 }
 
 # slice
@@ -923,6 +1079,8 @@ proc check_slice {} {
       list [expr {[llength $inside] == 0}] "[llength $inside] cells inside[expr {[llength $inside] ? ": [few $inside]" : ""}]"
     }
   }
+
+  spare_items 1 $keepout
 
   # pins
   set signals [signal_bterms]
@@ -1125,6 +1283,8 @@ proc check_top {} {
       list [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? [few $wrong] : "north row south, south row north"}]
     }
   }
+
+  spare_items 0 {}
 
   # pins
   set groups {

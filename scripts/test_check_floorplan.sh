@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/floorplan
-work=$root/build/checks/test
+work=${FLOORPLAN_TEST_DIR:-$root/build/checks/test}
 check=$root/scripts/check_floorplan.sh
 export FIXTURE_DIR=$work/fixture
 passed=0
@@ -14,6 +14,23 @@ failed=0
 netlist_args() {
   if [ "$1" = slice ]; then
     echo "--netlist $FIXTURE_DIR/viq_slice.v"
+  fi
+}
+
+# the spare fixture is the slice's test layout with islands added
+level_of() {
+  if [ "$1" = spares ]; then
+    echo slice
+  else
+    echo "$1"
+  fi
+}
+
+fixture_def() {
+  if [ "$1" = spares ]; then
+    echo "$FIXTURE_DIR/viq_slice_spares.def"
+  else
+    echo "$FIXTURE_DIR/viq_$1.def"
   fi
 }
 
@@ -34,58 +51,62 @@ result() {
 # fixtures
 rm -rf "$work"
 mkdir -p "$FIXTURE_DIR" "$work/cases"
-for level in slice top; do
-  if ! run_openroad "$cases/fixture_$level.tcl" > "$work/fixture_$level.log" 2>&1; then
-    echo "fixture_$level failed, see $work/fixture_$level.log"
-    tail -n 5 "$work/fixture_$level.log"
+for fixture in slice spares top; do
+  if ! run_openroad "$cases/fixture_$fixture.tcl" > "$work/fixture_$fixture.log" 2>&1; then
+    echo "fixture_$fixture failed, see $work/fixture_$fixture.log"
+    tail -n 5 "$work/fixture_$fixture.log"
     echo "0 passed, 1 failed"
     exit 1
   fi
 done
 
-# good layouts pass every item
-for level in slice top; do
-  output=$work/good_$level.out
-  "$check" $level "$FIXTURE_DIR/viq_$level.def" --config "$cases/config_$level.mk" $(netlist_args $level) \
-    --log "$work/good_$level.log" > "$output"
+# good layouts pass every item, and the spare fixture every spare item
+for fixture in slice spares top; do
+  level=$(level_of $fixture)
+  output=$work/good_$fixture.out
+  "$check" $level "$(fixture_def $fixture)" --config "$cases/config_$fixture.mk" $(netlist_args $level) \
+    --log "$work/good_$fixture.log" > "$output"
   status=$?
-  if [ $status -eq 0 ] && ! grep -q '^FAIL' "$output" && grep -q '^PASS' "$output"; then
-    result pass "good_$level ($(grep -c '^PASS' "$output") items)"
+  expected='^PASS'
+  [ $fixture = spares ] && expected='^PASS spare_share '
+  if [ $status -eq 0 ] && ! grep -q '^FAIL' "$output" && grep -q "$expected" "$output"; then
+    result pass "good_$fixture ($(grep -c '^PASS' "$output") items)"
   else
-    result fail "good_$level" "status $status, $(grep '^FAIL' "$output" | head -n 3 | tr '\n' ';')"
+    result fail "good_$fixture" "status $status, $(grep '^FAIL' "$output" | head -n 3 | tr '\n' ';')"
   fi
 done
 
 # bad inputs each fail their item
 selected=("$@")
 if [ ${#selected[@]} -eq 0 ]; then
-  for file in "$cases"/slice_*.tcl "$cases"/slice_*.mk "$cases"/top_*.tcl "$cases"/top_*.mk; do
+  for file in "$cases"/slice_*.tcl "$cases"/slice_*.mk "$cases"/spares_*.tcl "$cases"/top_*.tcl "$cases"/top_*.mk; do
     selected+=("$(basename "$file")")
   done
 fi
 for name in "${selected[@]}"; do
   file=$cases/$name
   case_name=${name%.*}
-  level=${case_name%%_*}
+  fixture=${case_name%%_*}
+  level=$(level_of $fixture)
   expected=$(sed -n 's/^# expect \([a-z_0-9]*\)$/\1/p' "$file" | head -n 1)
   if [ -z "$expected" ]; then
     result fail "$case_name" "no '# expect ITEM' line"
     continue
   fi
-  def=$FIXTURE_DIR/viq_$level.def
-  config=$cases/config_$level.mk
+  def=$(fixture_def $fixture)
+  config=$cases/config_$fixture.mk
   if [ "${name##*.}" = tcl ]; then
     def=$work/cases/$case_name.def
     extra_lef=
     [ "$level" = top ] && extra_lef=$FIXTURE_DIR/viq_slice.lef
-    if ! GOOD_DEF=$FIXTURE_DIR/viq_$level.def BAD_DEF=$def CASE=$file EXTRA_LEF=$extra_lef \
+    if ! GOOD_DEF=$(fixture_def $fixture) BAD_DEF=$def CASE=$file EXTRA_LEF=$extra_lef \
         run_openroad "$cases/apply_case.tcl" > "$work/cases/$case_name.edit.log" 2>&1; then
       result fail "$case_name" "edit failed, see $work/cases/$case_name.edit.log"
       continue
     fi
   else
     config=$work/cases/$case_name.mk
-    { echo "include $cases/config_$level.mk"; cat "$file"; } > "$config"
+    { echo "include $cases/config_$fixture.mk"; cat "$file"; } > "$config"
   fi
   output=$work/cases/$case_name.out
   "$check" $level "$def" --config "$config" $(netlist_args $level) --log "$work/cases/$case_name.log" > "$output"
