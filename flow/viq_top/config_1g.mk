@@ -22,3 +22,7 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
 export SPARE_GRIDS = {wide 12 2}
 export SPARE_DENSE_PREFIXES = u_regs. u_error. u_flush. u_regport.
 export SPARE_DENSE_GRID = 4 3
+
+# Setup margin kept through the hold repair on the routed top
+# (sign-off read the worst input path 4 ps slower than the flow)
+export ECO_SETUP_MARGIN = 8

@@ -60,6 +60,10 @@ set_propagated_clock [all_clocks]
 extracted
 hold_report before
 
+# The 1 GHz grade keeps a setup margin through hold repair: sign-off's
+# extraction read the worst input path 4 ps slower than here.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+
 # A round repairs on the global routes' estimates, and at 1 GHz the fast
 # corner kept 1.4 ps of the 8 ps margin once the new cells were routed and
 # extracted. Where any corner ends below the margin, a second round starts
@@ -68,7 +72,7 @@ for {set round 1} {$round <= 2} {incr round} {
   remove_fillers
   set before [instance_places]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin -setup_margin 0
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
   detailed_placement
 
   # nets of every cell that is new or that legalizing moved
