@@ -5,6 +5,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/handoff.mk
 include tools/revb.mk
+include tools/revc.mk
 
 # the own scripts read the platform from the environment
 export FLOW_HOME
@@ -21,12 +22,13 @@ help:
 	@echo "make signoff   every level from a clean build to GDS, then the full sign-off and the project's own scripts"
 	@echo "make handoff   hand-off views of both levels and of revision B from the signed-off layouts, with a manifest, in build/handoff/views"
 	@echo "make grade-1g   the 1 GHz grade's slice and top to GDS and views, in build/slice_1g and build/top_1g"
+	@echo "make revc-layout GRADE=1g   revision C as a metal-only change of the 1 GHz top, in build/revc_1g"
 
 # testbench and mutants on the RTL
 bench:
 	$(SIGNOFF) run signoff/viq_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(OUT)/viq_top.bench
 
-ci-function: ci-function-top ci-function-slice ci-function-revb
+ci-function: ci-function-top ci-function-slice ci-function-revb ci-function-revc
 
 ci-function-top:
 	$(SIGNOFF) run signoff/viq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(OUT)/viq_top.function
@@ -34,6 +36,11 @@ ci-function-top:
 # revision B's bench and mutants on its patched copy
 ci-function-revb: revb-source
 	$(SIGNOFF) run signoff/viq_top_revb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(OUT)/viq_top_revb.function
+
+# revision C's on its copy, which is patched on top of revision B's
+ci-function-revc: revc-source
+	$(SIGNOFF) run signoff/viq_top_1g_revc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(OUT)/viq_top_1g_revc.function
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/viq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(OUT)/viq_slice.function
@@ -61,12 +68,13 @@ ci-layout-1g: revb-source
 
 ci: ci-function ci-layout ci-layout-1g
 
-.PHONY: ci-function ci-function-top ci-function-slice ci-function-revb ci-layout ci-layout-1g
+.PHONY: ci-function ci-function-top ci-function-slice ci-function-revb ci-function-revc ci-layout ci-layout-1g
 
 # every level from a clean build to GDS, the sign-offs of the slices beside
 # the top's layout, then the tops', and the project's own scripts; each step
 # runs even if an earlier one fails, and the target fails if any did. The
-# 1 GHz top keeps revision B's pins, so it is laid out after revision B.
+# 1 GHz top keeps revision B's pins, so it is laid out after revision B, and
+# revision C is made on the 1 GHz top.
 signoff:
 	@status=0; \
 	$(MAKE) slice-gds slice-views slice-eqcheck || status=1; \
@@ -74,10 +82,12 @@ signoff:
 	$(MAKE) -j 3 signoff-slice signoff-slice-1g top-layout || status=1; \
 	$(MAKE) revb-layout || status=1; \
 	$(MAKE) grade-1g-top || status=1; \
-	$(MAKE) -j 3 signoff-top signoff-revb signoff-top-1g || status=1; \
+	$(MAKE) GRADE=1g revc-layout || status=1; \
+	$(MAKE) -j 4 signoff-top signoff-revb signoff-top-1g signoff-revc SIGNOFF_CORES=3 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-revb || status=1; \
 	$(MAKE) own-checks-1g || status=1; \
+	$(MAKE) own-checks-revc || status=1; \
 	exit $$status
 
 signoff-slice:
@@ -95,6 +105,9 @@ signoff-slice-1g:
 signoff-top-1g:
 	$(SIGNOFF) run signoff/viq_top_1g.toml -j $(SIGNOFF_CORES)
 
+signoff-revc:
+	$(SIGNOFF) run signoff/viq_top_1g_revc.toml -j $(SIGNOFF_CORES)
+
 top-layout:
 	$(MAKE) top-gds top-bumps top-picture
 
@@ -108,7 +121,7 @@ grade-1g-top: revb-source
 	@test -f $(REVB_FINAL_DEF) || { echo "the 1 GHz top keeps revision B's pins: make revb-layout first"; exit 1; }
 	$(MAKE) GRADE=1g top-layout
 
-.PHONY: signoff-slice signoff-top signoff-revb signoff-slice-1g signoff-top-1g top-layout
+.PHONY: signoff-slice signoff-top signoff-revb signoff-slice-1g signoff-top-1g signoff-revc top-layout
 .PHONY: grade-1g grade-1g-slice grade-1g-top
 
 # the project's own checks on the sign-off runs of both levels; revision B
@@ -134,10 +147,27 @@ own-checks:
 own-checks-revb: revb-source
 	$(MAKE) own-checks OWN_SOURCE=$(REVB_SOURCE) TOP_RUN=$(OUT)/viq_top_revb OWN_SIM_OUT=build/own_sim/revb
 
-# the 1 GHz grade: revision B's sources, the grade's runs and constraints
+# the 1 GHz grade: revision B's sources, the grade's runs and constraints,
+# and the base's spare reach and ECO margin at the register file, error unit
+# and flush unit (Vilaine-IQ plan, Island distance and ECO margin)
+ISLAND_DISTANCE_UM = 20
+ECO_MARGIN_PS = 25
+SPARE_UNITS = u_regs u_error u_flush
+
 own-checks-1g: revb-source
+	@status=0; \
 	$(MAKE) own-checks GRADE=1g OWN_SOURCE=$(REVB_SOURCE) SLICE_RUN=$(OUT)/viq_slice_1g TOP_RUN=$(OUT)/viq_top_1g \
-	  OWN_SIM_OUT=build/own_sim/1g
+	  OWN_SIM_OUT=build/own_sim/1g || status=1; \
+	scripts/spare_distance.sh $(BUILD_DIR)/top_1g/viq_top_final.def --limit $(ISLAND_DISTANCE_UM) \
+	  --prefixes "$(addsuffix .,$(SPARE_UNITS))" --out $(BUILD_DIR)/checks/viq_top_1g.spare_distance.txt || status=1; \
+	scripts/unit_margin.sh $(OUT)/viq_top_1g --margin $(ECO_MARGIN_PS) --units "$(SPARE_UNITS)" \
+	  --out $(BUILD_DIR)/checks/viq_top_1g.unit_margin.txt || status=1; \
+	exit $$status
+
+# revision C: its patched sources, the 1 GHz slices and its own top run
+own-checks-revc: revc-source
+	$(MAKE) own-checks GRADE=1g OWN_SOURCE=$(REVC_SOURCE) SLICE_RUN=$(OUT)/viq_slice_1g TOP_RUN=$(OUT)/viq_top_1g_revc \
+	  OWN_SIM_OUT=build/own_sim/revc
 
 # the own checks' tests on their bad inputs
 own-checks-test:
@@ -145,7 +175,7 @@ own-checks-test:
 	scripts/test_own_sim.sh
 	scripts/test_own_sta.sh --cases-only
 
-.PHONY: own-checks own-checks-revb own-checks-1g own-checks-test
+.PHONY: own-checks own-checks-revb own-checks-1g own-checks-revc own-checks-test
 
 # 1 GHz census: release 1.2's layouts timed with the grade's constraints. The
 # sign-off runs and flat timing fail setup by design, so the path census
