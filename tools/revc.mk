@@ -86,7 +86,31 @@ $(REVC_PICTURE): $(REVC_STAMPS)/picture
 	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/viq_top/image.tcl > $(REVC_LOGS)/6_picture.log 2>&1 \
 	  || { tail -20 $(REVC_LOGS)/6_picture.log; exit 1; }
 
-.PHONY: revc-source revc-synth revc-eco revc-final revc-gds revc-picture revc-layout
+# Equivalence of the ECO's routed netlist with revision C's RTL in eqcheck,
+# with both clocks and the slices as boxes; it stands in where sign-off's
+# equiv leaves the error count's sum bits undecided (signoff/pending).
+REVC_EQ = $(REVC_DIR)/eqcheck
+
+$(REVC_STAMPS)/eqcheck: FORCE | $(REVC_FINAL_DEF)
+	$(call content_stamp,$(REVC_RESULTS)/6_final.v $(revc_RTL) $(REVC_DIR)/synth/hints/hints.lec \
+	  tools/eqcheck_job.yaml tools/eqcheck_copy.tcl,$(EQCHECK) --version; $(GATESYN) --version; echo '$(SLOW_LIBS)')
+
+$(REVC_EQ)/pass: $(REVC_STAMPS)/eqcheck
+	rm -rf $(REVC_EQ) && mkdir -p $(REVC_EQ)/in
+	$(GATESYN) ref --top $(top_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --blackbox viq_slice --remove-port scan_out \
+	  -o $(REVC_EQ)/in/reference.v $(revc_RTL) > $(REVC_EQ)/reference.log 2>&1 \
+	  || { tail -20 $(REVC_EQ)/reference.log; exit 1; }
+	tclsh tools/eqcheck_copy.tcl $(REVC_RESULTS)/6_final.v $(REVC_EQ)/in/netlist.v scan_out
+	cp -r $(REVC_DIR)/synth/hints $(REVC_EQ)/in/hints
+	sed -e 's|@TOP@|$(top_TOP)|' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(SLOW_LIBS))|' \
+	  -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	  -e 's|^clock: \[clk\]|clock: [clk, reg_clk]\ncontrol_rule: off|' tools/eqcheck_job.yaml > $(REVC_EQ)/job.yaml
+	cd -P $(REVC_EQ) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict|diagnosis" run.log; echo "eqcheck exit $$status"; test $$status -eq 0
+	touch $@
+
+.PHONY: revc-source revc-synth revc-eco revc-final revc-gds revc-picture revc-layout revc-eqcheck
+revc-eqcheck: $(REVC_EQ)/pass
 revc-source: $(REVC_SOURCE)/design.json
 revc-synth: $(REVC_NETLIST)
 revc-eco: $(REVC_RESULTS)/5_route.odb
