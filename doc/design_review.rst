@@ -214,3 +214,53 @@ partial load (about 30%) at 1 GHz; the static drop at the 1 GHz full load
 (about 0.98% top, 0.28% slice, 1.77% combined at 1.25 times); the
 cross-slice wakeup bound in cycles; scan shift at 100 MHz; the register-port
 crossing; the SLVT cap.
+
+
+Spare cells and revision C
+--------------------------
+
+The spare cells of the 1 GHz grade's base and revision C, a metal-only ECO
+on that base's routed top, were reviewed against the requirements, the whole
+plan and the grade's built figures and error-unit behaviour. S1, S2, S3 and
+S5 were accepted and fixed in the plan and the specification. S4 was
+rejected, because sign-off equivalence already matches renamed registers and
+needs no entry for tied, unloaded spares, but its record part was kept.
+
+==== ========================================= ======== ============================================================ ==============================================
+item failing case                              severity fix                                                          covered by
+==== ========================================= ======== ============================================================ ==============================================
+S1   With ``report_only`` set, a dropped       high     A deferred kind 6 sets a one-bit flag, which any flush       bench run ``test=wakeups,report_only`` of the
+     wakeup makes a slice report kind 6 once            clears. While ``report_only`` is 0 and the flag is set, the  revision C copy (a dropped wakeup under
+     and hold the entry expired. After a write          error unit takes a kind-6 error with slice, entry and        ``report_only``, then the clear raises the
+     that clears ``report_only``, nothing               ``rob_id`` zero, which flushes and so frees the entry.       flush, with the log's fields zero)
+     wakes, rewrites or flushes that entry, so
+     its op never issues and no flush is
+     raised, where revision B would have
+     flushed.
+S2   Kinds 6 and 7 in one cycle rank kind 6    high     The mask acts on the kind-6 requests ahead of the ranking,   bench runs ``test=chains,report_meet`` (kinds
+     first, so a mask on the logged kind drops          the error flag and the count, but not on the record, and one 6 and 7 in one cycle under ``report_only``)
+     kind 7 with no flush. Setting                      sampled ``report_only`` serves all of them. A register whose and ``test=wakeups,report_only`` (kind 6 alone
+     ``ERR_KINDS`` bit 6 alone by widening the          load condition changes under a shared, folded gate is made   with an empty log); ``viq_top_1g_revc`` sign-
+     enable of the clock gate that the log,             again on a spare flop with its own hold mux.                 off ``equiv``, with the project's own
+     count and record share also loads the log                                                                       equivalence run for the count's sum bits
+     and count from their unmasked D.
+S3   ``report_only`` on an unstitched spare    medium   Spare flops are scan flops that the stitchers skip by name   ``scripts/scan_shift.sh`` through all 19
+     flop loads an uncontrolled value during            in the base. An ECO stitches each used spare into the        chains on revision C
+     shift, so its mask and read paths cannot           nearest chain of its clock in metal only, with the chain
+     be tested and the top is no longer full            ports unchanged, and the scan-shift script reads each
+     scan. Unused spare flops picked up by a            chain's inversions from the netlist.
+     stitch by location would stop a chain.
+S4   The resynthesized netlist has no spare    low      Rejected. Sign-off equivalence matches renamed and cloned    ``viq_top_1g_revc`` sign-off ``equiv`` and
+     registers, and ``report_only`` sits in an          registers, needs no entry for tied, unloaded spares, and     ``frozen``; the ECO record's map (Vilaine-IQ
+     island instance of the ECO netlist, so             fails on an undecided point. The ECO record keeps the map    runs, revision C)
+     equivalence cannot match the spares by             from each used spare to its RTL register, and no instance is
+     name.                                              renamed, since the frozen check would see a removed and an
+                                                        added cell.
+S5   The top closes at +4.7 ps. An x1 non-SLVT medium   The base keeps the ECO margin of 25 ps, one x1 spare NAND2   ``scripts/unit_margin.sh`` on the
+     spare gate and its wire cost about 15 to           with its load at SS, at every                                ``viq_top_1g`` sign-off run (path report of
+     25 ps at SS, and a metal-only ECO can              endpoint of the register file, error unit and flush unit     the three units at SS); ``viq_top_1g_revc``
+     neither resize nor move a cell. A spare            (Vilaine-IQ plan, Island distance and ECO margin). Spare     sign-off ``slack`` and hold;
+     flop joined to a clock leaf after the              flops join their level's main clock net before the tree is   ``scripts/port_clock.sh`` (boundary skew)
+     tree adds load and skew against +9.8 ps            built, so the tree builder balances them, and take their
+     of hold.                                           load condition from a spare hold mux.
+==== ========================================= ======== ============================================================ ==============================================

@@ -552,6 +552,47 @@ stands at the same place relative to each slice's core: 30% of its width
 from the west edge, at mid-height.
 
 
+Spare cells and revision C
+--------------------------
+
+Release 1.4's base of the 1 GHz grade holds spare cells at both levels
+(Vilaine-IQ plan, Spare cells). They change nothing at the block's boundary.
+The outline, ports, pins and their order, port budgets, bumps and power grid
+are those of the 1 GHz grade, and the slice keeps its 71.874 x 60.750 um
+outline and its pins. Inside, each slice gains 30 islands of 13 cells and the
+top 36, which adds a few cells, their leakage and the clock power of the
+spare flops. Each slice's 60 spare flops sit behind its root clock gate, and
+the top's 72 on the ungated ``clk``, so the top's spares draw clock power at
+idle too. The record gives the spares' share of the cell area and their
+power.
+
+Revision C is a metal-only change of the 1 GHz grade's routed top, made on
+those spares (Vilaine-IQ plan, Revision C). It keeps the base layers of the
+grade's top and changes only the metal and via layers that its sign-off
+configuration lists with their reasons. The slices are the base's and do not
+change.
+
+======================================= ======================================= =======================================
+item                                    1 GHz grade                             revision C
+======================================= ======================================= =======================================
+``WD_COUNT`` bit 8                      reads zero, writes ignored              ``report_only``, reset 0
+the top's layout                        routed base with spares                 the base's layers, with new wiring on
+                                                                                the spares
+the top's views                         ``build/handoff/views/viq_top_1g``      ``build/revc_1g``
+slice views                             ``build/handoff/views/viq_slice_1g``    the same
+sign-off configurations                 ``viq_top_1g``, ``viq_slice_1g``        ``viq_top_1g_revc``, ``viq_slice_1g``
+======================================= ======================================= =======================================
+
+Take revision C's top from ``build/revc_1g``: its DEF, GDS and netlist, and
+the SPEF of each corner and the SDC of both modes from its own sign-off run.
+Take the slices' views from the grade's base. The design inside is still
+``viq_top``, and the function at the ports is revision B's while
+``report_only`` is 0 and no lost wakeup is deferred (Vilaine-IQ interface,
+Report-only lost-wakeup check). The scan ports stay, but a chain that takes a
+used spare flop grows by one bit for each, and its inversion changes with an
+odd count, so test patterns must come from revision C's netlist.
+
+
 Open items
 ----------
 

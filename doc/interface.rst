@@ -237,8 +237,9 @@ An entry that is still not selectable after that cycle may raise one.
 
 The first error after the error log was cleared is recorded in ``ERR_LOG``;
 later errors increment ``ERR_COUNT``. Every error also raises a flush, unless
-a flush is already under way, in which case it is only counted. The flush runs
-as follows.
+a flush is already under way, in which case it is only counted. In revision C
+a lost wakeup can be deferred instead (`Report-only lost-wakeup check
+(revision C)`_). The flush runs as follows.
 
 1. ``flush_req`` rises two to four cycles after the error. From that cycle,
    ``disp_ready`` and ``issue_valid`` are low, no op is selected and no entry
@@ -285,7 +286,8 @@ once.
 ========= ================ ====== ======= =====================================================================
 address   name             access reset   fields
 ========= ================ ====== ======= =====================================================================
-0x00      ``WD_COUNT``     RW     0x20    7:0 lost-wakeup limit in cycles; a value below 4 is stored as 4
+0x00      ``WD_COUNT``     RW     0x20    7:0 lost-wakeup limit in cycles; a value below 4 is stored as 4; 8
+                                          ``report_only`` (revision C only)
 0x01      ``DISP_ENABLE``  RW     0xFF    7:0 slice i may receive dispatched ops
 0x02      ``GATE_FORCE``   RW     0x000   7:0 keep slice i's root clock gate open; 8 keep the top's gates open
 0x03      ``ERR_LOG``      RW1    0       0 valid, 3:1 kind, 6:4 slice, 11:7 entry, 19:12 ``rob_id``; a write of
@@ -299,7 +301,9 @@ address   name             access reset   fields
 Unlisted addresses read as zero and ignore writes, and are acknowledged.
 Release 1.1 (revision A) has no ``ERR_KINDS``: there 0x07 is unlisted, reads
 as zero and ignores writes. Revision B is described under `Error kinds
-record (revision B)`_.
+record (revision B)`_. Revisions A and B have no ``report_only``, so bit 8 of
+``WD_COUNT`` reads as zero there and a write to it is ignored. Revision C
+is described under `Report-only lost-wakeup check (revision C)`_.
 Unlisted bits read as zero. In ``ERR_LOG``, the slice and entry fields are
 zero for kinds 1, 2 and 5, and ``rob_id`` is zero for kinds 2 and 5. For kind
 1 the slice field is zero and ``rob_id`` is the op's.
@@ -377,6 +381,72 @@ the count error of a drain that outlasts its limit        bit 5 is set
 a write to 0x07                                           acknowledged and ignored
 ========================================================= ===========================================================
 
+Revision C adds the cases of ``report_only`` and the deferred flag. In this
+table a kind-6 report is taken in the cycle in which the slice raises it, at
+the end of which the error unit captures the request. The log or the count
+would take the error two cycles later. A write
+is in the cycle in which its access is performed. A flush reaches the slices
+in the cycle after the one in which ``flush_req`` and ``flush_ack`` are both
+high.
+
++---------------------------------------------------------+-----------------------------------------------------------+
+| case                                                    | outcome                                                   |
++=========================================================+===========================================================+
+| a write that sets ``report_only`` in the cycle in which | the old value applies: the error is logged or counted,    |
+| a kind-6 report is taken                                | and flushed, as in revision B, with its own fields        |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a write that sets ``report_only`` one cycle before that | the error is deferred: not logged, not counted, no flush; |
+|                                                         | ``ERR_KINDS`` bit 6 and the flag are set                  |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a write that clears ``report_only`` in the cycle in     | the error is deferred and sets the flag; in the first     |
+| which a kind-6 report is taken                          | cycle after that with no other error taken, the error     |
+|                                                         | unit takes a kind-6 error with zero fields                |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a write that clears ``report_only`` one cycle before    | the error is taken as in revision B, with its own fields  |
+| that                                                    |                                                           |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a deferred kind 6 and another kind in one cycle (for    | the other kind is logged or counted, and flushed, as in   |
+| example kinds 6 and 7)                                  | revision B, with its own fields; kind 6 is neither logged |
+|                                                         | nor counted; ``ERR_KINDS`` gets both bits; the flag is    |
+|                                                         | set, and the flush clears it                              |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a deferred kind 6 and a kind 7 from the same slice in   | kind 7 is logged with the entry and ``rob_id`` that the   |
+| one cycle                                               | slice reported with the lost wakeup, since a slice gives  |
+|                                                         | one entry field a cycle and the lost wakeup takes it      |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a deferred kind 6 and a write to ``ERR_LOG`` in the     | the log and count are cleared as in revision B;           |
+| cycle in which its report is taken, or in the next      | ``ERR_KINDS`` is cleared and then gets bit 6; the flag is |
+|                                                         | set                                                       |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a deferred kind 6 in the cycle in which a flush reaches | the flag stays clear, since the flush frees the entry;    |
+| the slices                                              | ``ERR_KINDS`` gets bit 6                                  |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a lost wakeup whose report is taken after the flush has | deferred as any other: the flag is set although the flush |
+| reached the slices (a watchdog that expires in the      | has freed the entry, so a later clear of ``report_only``  |
+| cycle in which the flush is taken, or in the next)      | takes a kind-6 error with zero fields and flushes         |
++---------------------------------------------------------+-----------------------------------------------------------+
+| the flag set, ``report_only`` 0, and another error      | the other error is logged or counted, and flushed, as in  |
+| taken in that cycle                                     | revision B; the flag stays set until that flush reaches   |
+|                                                         | the slices, so in the next cycle with no other error the  |
+|                                                         | deferred kind 6 is taken with zero fields and, the flush  |
+|                                                         | being under way, only counted                             |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a write that clears ``report_only`` while the flag is   | the flush clears the flag, and no deferred error is taken |
+| set, and a flush reaching the slices in that cycle      |                                                           |
++---------------------------------------------------------+-----------------------------------------------------------+
+| the same, with the flush reaching the slices in the     | the deferred kind 6 is taken in that cycle with zero      |
+| cycle after the write                                   | fields; it is logged if the log is empty and otherwise    |
+|                                                         | counted, sets ``ERR_KINDS`` bit 6, and raises no new      |
+|                                                         | flush                                                     |
++---------------------------------------------------------+-----------------------------------------------------------+
+| ``rst_n`` alone                                         | ``report_only`` is 0 and the flag clear                   |
++---------------------------------------------------------+-----------------------------------------------------------+
+| ``reg_rst_n`` alone                                     | ``report_only`` and the flag unchanged                    |
++---------------------------------------------------------+-----------------------------------------------------------+
+| a write to ``WD_COUNT``                                 | the limit (7:0) and ``report_only`` (8) are written       |
+|                                                         | together; a read returns both                             |
++---------------------------------------------------------+-----------------------------------------------------------+
+
 
 Error kinds record (revision B)
 -------------------------------
@@ -398,6 +468,46 @@ A read returns the register as it stands in the ``clk`` cycle in which the
 access is performed. An error taken in that cycle is not yet included, and
 appears at the next read, in the same way as for ``ERR_LOG`` and
 ``ERR_COUNT``.
+
+
+Report-only lost-wakeup check (revision C)
+------------------------------------------
+
+Revision C is made on the 1 GHz grade only. It adds the field
+``report_only`` at bit 8 of ``WD_COUNT``, which is read and written together
+with the limit. ``rst_n`` resets it to 0, and ``reg_rst_n`` alone leaves it
+unchanged. It serves a workload on which the lost-wakeup check fires although
+no wakeup was lost.
+
+While ``report_only`` is 1, a lost wakeup (kind 6) is deferred. It is not
+logged in ``ERR_LOG``, not counted in ``ERR_COUNT``, raises no flush and does
+not stop dispatch. It sets bit 6 of ``ERR_KINDS``, in the cycle in which the
+log or the count would have taken it, and an internal deferred flag, which
+cannot be read. A slice reports each lost wakeup once and then holds the
+entry expired, so the op stays in its entry until its sources wake, a flush,
+or reset. Every other kind behaves as in revision B, also in a cycle in which
+it meets a deferred kind 6.
+
+One value of ``report_only`` serves the ranking of the cycle's errors, the
+flag, the flush and the count. It is the register's value in the ``clk``
+cycle in which the slice raises the request, at the end of which the error
+unit captures it, with the lost wakeup held out of the ranking, the flag, the
+flush and the count while ``report_only`` is 1. A write takes effect from the
+cycle after its access, so a request raised in the access cycle itself sees
+the old value.
+
+Any flush clears the flag, in the cycle in which the flush reaches the
+slices, which is the cycle after the one in which ``flush_req`` and
+``flush_ack`` are both high. While ``report_only`` is 0 and the flag is set,
+the error unit takes a kind-6 error with slice, entry and ``rob_id`` zero in
+the first cycle in which it takes no other error. That error is handled as
+any other: it is logged if the log is empty and counted otherwise, sets bit 6
+of ``ERR_KINDS``, and raises a flush unless a flush is already under way, in
+which case it is only counted. The flag is then clear, and the flush frees
+the expired entry.
+
+With ``report_only`` at 0 and the flag clear, revision C is revision B at the
+ports. The cases in which its requests meet are in `Requests that meet`_.
 
 
 Resets

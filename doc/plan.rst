@@ -519,3 +519,238 @@ accesses that wait for a ``reg_clk`` edge clear of every ``clk`` edge never
 start. The random-start runs therefore take ``clk`` at 0.998 ns, the
 bench's 1 ps step off each half period. Sign-off's own bench runs at the
 design file's 1.176 ns, and its workload for power at 1.000 ns.
+
+
+Spare cells
+-----------
+
+The 1 GHz grade's base layers hold spare cells at both levels, so that a
+later change can be made in metal only. ``flow/common/spares.tcl`` places
+them after global placement and before the clock tree, in islands on
+regular grids over each level's placement area. Every island holds the same
+cells, chosen for the changes that this design is likely to need (register
+fields, error masks, read-mux bits, compares). All of them are regular VT, so
+no spare counts against the SLVT share.
+
+========================= ===== =============================================
+cell                      count use
+========================= ===== =============================================
+``SDFHx1_ASAP7_75t_R``    2     register, the scan flop of the scan swap
+``NAND2x1_ASAP7_75t_R``   2
+``NOR2x1_ASAP7_75t_R``    2
+``INVx1_ASAP7_75t_R``     2
+``AOI22x1_ASAP7_75t_R``   1
+``OAI22x1_ASAP7_75t_R``   1
+``XOR2x1_ASAP7_75t_R``    1
+``BUFx2_ASAP7_75t_R``     1
+``TIELOx1_ASAP7_75t_R``   1     holds every other input of the island low
+========================= ===== =============================================
+
+An island is two rows high, with the flops and the tie cell in one row
+(2.862 um) and the gates in the other (3.618 um). From the cell LEF its 13
+cells cover 1.750 um2. Gate inputs are tied to the island's tie cell and
+outputs are left open. The gates are dont_touch, and every island is placed
+FIRM at legal sites, so that later legalization moves the logic round it.
+
+====== ============================================================== ======= ==========
+level  grid                                                           islands spare area
+====== ============================================================== ======= ==========
+slice  6 x 5 over the core, 69.714 x 58.590 um                        30      52.5 um2
+top    12 x 2 over the spine's rows, x 2.700 to 317.250 um and y      24
+       64.530 to 108.810 um (314.550 x 44.280 um)
+top    4 x 3 over the middle 90% of the cells of ``u_regs``,          12
+       ``u_error``, ``u_flush`` and ``u_regport``
+top    both grids                                                     36      63.0 um2
+====== ============================================================== ======= ==========
+
+In the slice the rows stop at the keep-out's blocked square, so no island
+lands in it, and a grid point that falls inside the square moves to the
+nearest free place. At the top the spine's rows are those that run at least 90% of the
+core's width, between the slice rows less the 1.08 um row halo. The second
+grid packs islands over the register file, the error unit, the flush unit and
+the register port, where register and error changes land. It spans the
+middle 90% of those cells on each axis, so that a stray cell does not stretch
+it.
+
+The spares take about 2% of each level's standard-cell area, and the check
+on the base accepts 1.5% to 2.5%. The record gives each level's share from
+the base runs. The slice keeps release 1.3's outline (71.874 x 60.750 um).
+Its 52% starting utilization is the synthesized netlist's, and the spares
+come on top of it.
+
+Island distance and ECO margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can neither resize nor move a cell. Every gate that it
+adds is an x1 spare in a nearby island, and the wire from that gate to its
+load is about as long as the way to the island. The base must therefore keep
+enough setup slack, at the endpoints where changes are expected, for one
+spare gate and that wire. The island distance and this ECO margin are
+derived from ``NAND2x1_ASAP7_75t_R`` in the platform's SS library (RVT,
+0.63 V, 100 C) as follows:
+
+* The delay is the worst of the gate's four arcs (input A or B, output rising
+  or falling), which is the rising output through the x1 pull-up.
+* The input slew is 27.8 ps, the slew that a like gate gives into one load
+  pin.
+* The load is one pin of 0.99 fF, the largest input of the island's gates
+  (``AOI22x1`` A1). ``NAND2x1`` A has 0.92 fF and ``SDFHx1`` D 0.51 fF.
+* The wire is M2, the most resistive of the layers that the global router
+  uses for signals (M2 to M6 in the slice, M2 to M7 at the top), at
+  46.2 ohm/um and 0.185 fF/um from the platform's RC settings. The flow's
+  own signal estimate is 32.3 ohm/um and 0.173 fF/um, which gives less.
+* The cell delay is read at the pin plus the wire's capacitance, and the
+  wire adds its distributed delay r L (c L / 2 + C\ :sub:`pin`).
+
+========== ========= ========== ========== =========== ================
+wire (um)  load (fF) cell (ps)  wire (ps)  total (ps)  output slew (ps)
+========== ========= ========== ========== =========== ================
+0          0.99      24.8       0.00       24.8        27.8
+5          1.91      31.1       0.33       31.5        40.0
+10         2.83      37.2       0.88       38.1        52.3
+12         3.20      39.6       1.16       40.7        57.4
+15         3.76      43.1       1.64       44.8        65.1
+18         4.31      46.7       2.20       48.9        72.7
+20         4.68      49.0       2.62       51.7        77.8
+25         5.60      54.9       3.81       58.8        90.5
+========== ========= ========== ========== =========== ================
+
+The gate with its one load pin takes 24.8 ps, and each um of wire adds about
+1.35 ps, nearly all of it as load on the x1 output. The specified ECO margin
+of 25 ps therefore covers a spare gate whose load is inside its island (0.1 um
+of wire). A gate at the island distance costs about twice that, and the base
+is measured against both figures.
+
+The farthest place from an island is half a pitch away on each axis. A
+route runs along x and y, so its length is the sum of the two halves. The
+diagonal is given for comparison. The unit grid is shown with the span that
+those units' cells had in release 1.3's routed top.
+
+============================= ==================== ================ ========== ==========
+grid                          area (um)            pitch (um)       diagonal   route
+============================= ==================== ================ ========== ==========
+slice, 6 x 5                  69.71 x 58.59        11.62 x 11.72    8.3 um     11.7 um
+top spine, 12 x 2             314.55 x 44.28       26.21 x 22.14    17.2 um    24.2 um
+top units, 4 x 3              93.91 x 38.61        23.48 x 12.87    13.4 um    18.2 um
+============================= ==================== ================ ========== ==========
+
+The island distance is 20 um. It covers the unit grid's 18.2 um, and the
+spine grid's islands among the units only shorten the way. The slice's grid
+keeps every cell within 11.7 um. The spine grid's 24.2 um applies only to
+logic outside the units, where no margin is kept and a change gets the slack
+that its path has.
+
+The ECO margin is 25 ps, as specified. The base keeps at least that setup
+slack at SS at every endpoint of the register file (``u_regs``), the error
+unit (``u_error``) and the flush unit (``u_flush``), and the own checks hold it
+there. The delay at the island distance, 52 ps, is the slack that a change
+needs when its gate lands at the far side of an island's reach. The record
+gives the path report of the three units, the endpoints with less than 52 ps,
+and the farthest of their registers from an island, all measured on the base.
+A spare gate only adds delay, so hold needs no margin of its own.
+
+Clock and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the clock tree is built, every spare flop is connected to its level's
+main clock net, the one that clocks the most flops. In the slice that is the
+output of the root clock gate, and at the top the ungated ``clk``. The tree
+builder then balances the spare flops with the other sinks, so that an ECO
+register needs no clock rewiring and adds no skew. The flops are not
+dont_touch, because the tree builder must be able to move their clock pins
+to a branch. An ECO register takes its load condition from a spare gate
+used as a hold mux on D.
+
+The spare flops' D, SE and SI are tied low, and the chain stitchers of both
+levels skip instances named ``spare_*``. An ECO that uses a spare flop
+stitches it into the nearest chain of its clock in metal only, between two
+neighbouring links, so that the chain's ports stay and the level keeps full
+scan. The scan-shift script reads each chain's inversions from the netlist.
+
+The top's 72 spare flops sit on the ungated ``clk`` and see every clock edge,
+at idle too. Each slice's 60 sit behind its root gate. The record gives their
+clock and leakage power.
+
+
+Revision C
+----------
+
+Revision C adds ``report_only`` at bit 8 of ``WD_COUNT`` (Vilaine-IQ
+interface, Report-only lost-wakeup check). It is a diagnostic setting for a
+lost-wakeup check that fires on a workload where no wakeup was lost. It is
+made on the 1 GHz grade only, as a metal-only ECO on the base's routed top.
+The 850 MHz grade and revision B do not change, and the slices are the
+base's.
+
+The RTL change stays in the top's register block and error unit:
+
+* ``viq_top_regs`` holds ``report_only``, written with the limit and reset
+  by the synchronized ``rst_n``, and adds it to the read leg of
+  ``WD_COUNT``.
+* In ``viq_top_error`` the eight watchdog requests are masked with
+  ``report_only`` where they are captured, so that a held-out request never
+  reaches the ranking, the error flag, the flush or the count. A new
+  register, ``watchdog_deferred``, records in the same cycle that a request
+  was held out, and the kinds vector takes it with the captured requests, so
+  a deferred lost wakeup sets bit 6 of ``ERR_KINDS``. One sampled
+  ``report_only``, the value in the cycle in which the slice raises the
+  request, serves all of them. Masking at the capture keeps the mask off the
+  error count's adder tree, which has the unit's least slack.
+* ``watchdog_deferred`` sets the one-bit flag ``deferred``. The flag is
+  cleared by reset, by ``cfg_flush`` (the flush reaching the slices) and
+  when the deferred error is taken, and a clear wins over a set. The
+  deferred error is taken when the flag is set, ``report_only`` is 0 and no
+  other request is ranked in that cycle. It enters the error unit's stage
+  registers as kind 6 with slice, entry and ``rob_id`` zero, so that the
+  log, the count, the kinds record and the flush treat it as any other
+  error.
+
+``eco/revc_rtl.patch`` and ``eco/revc_design.patch`` are applied to revision
+B's patched copy in ``build/revc_1g/source`` (``make revc-source``), which is
+synthesized with the grade's top settings (``make revc-synth``). The locked
+testbench in the checkout is not edited.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on the base's routed top. No cell is added,
+moved, resized or removed, and no instance is renamed, because the frozen
+check would see a renamed cell as one removed and one added.
+
+================ =================================================================================
+step             what is done
+================ =================================================================================
+synthesis        the patched copy is synthesized, and its netlist is the reference for equivalence
+mapping          the changed cone is mapped by hand onto spare cells in the islands nearest its
+                 loads; ``report_only``, ``deferred`` and ``watchdog_deferred`` become spare
+                 flops with their own hold mux
+shared gates     a register whose load condition changes, while the base netlist folds its enable
+                 into a clock gate that other registers share (the log, count and kinds record can
+                 share one), is made again on a spare flop with its own hold mux, because widening
+                 the shared gate's enable would load the other registers too
+scan             each used spare flop is stitched into the nearest chain of its clock, chain ports
+                 unchanged
+route            the changed nets are rerouted incrementally
+fill and GDS     fill is redone round the new wires, and GDS and views are written
+================ =================================================================================
+
+The ECO record keeps the map from each used spare to its RTL register.
+Equivalence does not need it, because it matches renamed and cloned
+registers, needs no entry for tied, unloaded spares, and fails on an
+undecided point.
+
+The configuration ``viq_top_1g_revc`` signs the ECO off against the same
+locked limits as the base top:
+
+================ ===================================================================================
+check            what must hold
+================ ===================================================================================
+frozen           against the base's routed top: ``base_layers``, ports, pins, pin order and outline
+                 kept, and the layers that the ECO must not change; the configuration names the
+                 layers that it changes, each with its reason
+equivalence      the ECO's netlist equals revision C's resynthesized RTL
+timing           setup at least 0 and hold at least +5.0 ps at SS and FF, in flat timing too; a
+                 miss is closed with spares and rerouting only and never reopens the base layers
+scan shift       all 19 chains shift intact on revision C's netlist
+own scripts      the four-state and random-start simulations on revision C's copy of the sources
+================ ===================================================================================

@@ -25,18 +25,18 @@ viq_slice_1g,bench_issue_per_cycle,6
 viq_slice_1g,bench_load_from_ns,259.308
 viq_slice_1g,bench_load_to_ns,1729.31
 viq_slice_1g,bench_partial_issue_per_cycle,2
-viq_slice_1g,cell_area_um2,2564.08
+viq_slice_1g,cell_area_um2,2680.98
 viq_slice_1g,core_area_um2,4084.54
 viq_slice_1g,die_area_um2,4366.35
 viq_slice_1g,excepted_endpoints,0
 viq_slice_1g,exceptions,4
-viq_slice_1g,hold_slack_ns,0.008933
+viq_slice_1g,hold_slack_ns,0.009623
 viq_slice_1g,period_ns,1
-viq_slice_1g,power_mw,3.96138
-viq_slice_1g,setup_slack_ns,0.010648
+viq_slice_1g,power_mw,4.49896
+viq_slice_1g,setup_slack_ns,0.005365
 viq_slice_1g,synth_cells,13887
 viq_slice_1g,timed_endpoints,11282
-viq_slice_1g,wire_length_um,132818
+viq_slice_1g,wire_length_um,138234
 viq_top,bench_cross_slice_wakeup_cycles,4
 viq_top,bench_cycles,1584
 viq_top,bench_dispatch_per_cycle,6
@@ -64,19 +64,19 @@ viq_top_1g,bench_issue_per_cycle,6
 viq_top_1g,bench_load_from_ns,259.308
 viq_top_1g,bench_load_to_ns,1729.31
 viq_top_1g,bench_partial_issue_per_cycle,2
-viq_top_1g,cell_area_um2,3069.12
+viq_top_1g,cell_area_um2,3122.15
 viq_top_1g,core_area_um2,52825.5
 viq_top_1g,die_area_um2,55460.1
 viq_top_1g,excepted_endpoints,164
 viq_top_1g,exceptions,12
-viq_top_1g,hold_slack_ns,0.009816
+viq_top_1g,hold_slack_ns,0.010327
 viq_top_1g,max_delays_ns,11
 viq_top_1g,period_ns,1
-viq_top_1g,power_mw,42.9674
-viq_top_1g,setup_slack_ns,0.004672
+viq_top_1g,power_mw,47.2349
+viq_top_1g,setup_slack_ns,0.002424
 viq_top_1g,synth_cells,14856
 viq_top_1g,timed_endpoints,13104
-viq_top_1g,wire_length_um,416440
+viq_top_1g,wire_length_um,413756
 viq_top_revb,bench_cross_slice_wakeup_cycles,4
 viq_top_revb,bench_cycles,1584
 viq_top_revb,bench_dispatch_per_cycle,6

@@ -1,0 +1,155 @@
+Revision C
+==========
+
+Revision C adds ``report_only`` at bit 8 of ``WD_COUNT`` (Vilaine-IQ
+interface, Report-only lost-wakeup check). It is made as a metal-only ECO of
+the 1 GHz base's routed top (Vilaine-IQ runs, spare cells), by
+``flow/viq_top/eco_revc.tcl`` in ``build/revc_1g``. This record covers the
+three ECO attempts of run 60 on the working build, at the commits from
+be850b0 to 868b7e8.
+
+
+The cone
+--------
+
+The RTL patch holds a lost wakeup out where the error unit captures the
+slices' requests: under ``report_only`` the eight ``watchdog_seen``
+registers load 0, and a new register, ``watchdog_deferred``, records that
+one was held out. It serves the kinds record and sets the deferred flag.
+The ranking, the count and the error flags are revision B's. The deferred
+error joins the error request, the flush, the count's low bit, kind 6 and
+the record's kind bits. The base netlist gives the places where these
+enter, and the script checks each on the way:
+
+* the capture gates of ``watchdog_seen`` are AND2s of the slice's report and
+  the reset, so their reset input takes (reset and not ``report_only``);
+* ``error_any`` and the record's two clock gates share one request net,
+  whose loads move to (request or take);
+* ``err_kinds[6]`` is a plain flop with an OAI22 on D, not behind the
+  shared clock gate of the log and count, so its load term changes by
+  moving one input of that OAI22 to the reset, and no spare flop is needed
+  for it;
+* the read data of bit 8 joins ``u_regport.result[8]`` ahead of its buffer,
+  for reads only, as the other bits are.
+
+Three spare flops hold ``u_regs.report_only``, ``u_error.deferred`` and
+``u_error.watchdog_deferred``. Each took the scan link of its unit nearest to it,
+with the chain ports unchanged:
+
+========================== ================= ============================================ ==========
+RTL register               spare             scan link                                    distance
+========================== ================= ============================================ ==========
+``report_only``            spare_31_flop_2   ``disp_enable[5]`` to ``disp_enable[6]``     0.7 um
+``deferred``               spare_31_flop_1   ``err_count[7]`` to ``err_count[8]``         3.5 um
+``watchdog_deferred``      spare_35_flop_2   ``rob_seen[3]`` to ``rob_seen[40]``          1.5 um
+========================== ================= ============================================ ==========
+
+The 40 gates are 17 NOR2, 12 INV, 10 NAND2 and one AOI22, from islands 03,
+04, 05, 15, 16, 18, 26, 27, 31, 34 and 35. Their distance from the
+centre of the cells that each joins ran from 1.4 um to 33.1 um (the first of
+the OR tree over the slices' reports, whose inputs span the error unit);
+the list is in the ECO's log, ``build/revc_1g/logs/5_1_revc.log``. 87 nets
+were routed again, on M2 to M5, and detailed routing ended with no
+violation.
+
+
+Three attempts
+--------------
+
+=== ====================================================== ================= ============================
+try cone                                                   setup, SS         equivalence
+=== ====================================================== ================= ============================
+1   mask after capture, at each load of ``watchdog_seen``  -130.9 ps         not run (timing first)
+2   as 1, two clones of ``report_only`` by the masks        -68.7 ps         7 registers differ
+3   mask at capture, ``watchdog_deferred``                  +2.9 ps (met)    5 undecided
+=== ====================================================== ================= ============================
+
+Try 1 masked each slice's ``watchdog_seen`` at its loads. The worst path
+ran from ``report_only`` through one INVx1 with twelve loads (132 ps, 246 ps
+slew) and the mask into the error count's adder tree, to
+``error_number[4]`` at -130.9 ps::
+
+    spare_31_flop_2/QN (SDFHx1_ASAP7_75t_R)      0.1064    0.5889 v
+    spare_31_inv_2/Y (INVx1_ASAP7_75t_R)         0.1321    0.7210 ^
+    spare_03_nor2_1/Y (NOR2x1_ASAP7_75t_R)       0.0506    0.7715 v
+    spare_03_inv_1/Y (INVx1_ASAP7_75t_R)         0.0606    0.8321 ^
+    ...
+    u_error.error_number[4]$_DFF_P_/D                      1.5490
+                                                -0.1309   slack (VIOLATED)
+
+Try 2 split the load over two more spare flops, and still missed by
+68.7 ps, because the adder tree had only 59.6 ps of slack in the base and
+the mask put two gates ahead of it. Its equivalence failed on
+``err_kinds[1]`` to ``[5]`` and ``[7]``, which the patch loaded from kinds
+that the netlist gated with ``error_any``, and on ``u_regport.result[8]``,
+whose read term also takes the access's write bit; the RTL patch and the read term
+were corrected. Try 3 moved the mask to the capture, where the slices'
+reports have more than 230 ps of slack, and left the adder tree as the base
+built it. Its worst path is the base's, ``cmpl_tag[27]`` into
+``u_complete.parity_error[3]`` (+2.9 ps), and the changed endpoints keep
+their margin:
+
+============================== ========== ==========
+endpoint (setup at SS)         base       revision C
+============================== ========== ==========
+error_any                      +414.2 ps  +365.5 ps
+error_flush                    +386.9 ps  +245.6 ps
+error_number[0]                +325.8 ps  +150.4 ps
+error_kinds[6]                 +295.8 ps  +158.5 ps
+error_record[1]                +523.1 ps  +187.7 ps
+error_record[2]                +516.4 ps  +185.8 ps
+err_kinds[6]                   +299.8 ps  +288.8 ps
+watchdog_seen[0]               +429.5 ps  +244.4 ps
+clockgate$_5 enable            +446.0 ps  +357.3 ps
+worst of u_error               +59.6 ps   +59.5 ps
+worst of u_flush               +46.6 ps   +46.7 ps
+============================== ========== ==========
+
+
+Equivalence
+-----------
+
+Sign-off's ``equiv`` proves every register and output of try 3 against
+revision C's resynthesized netlist but ``u_error.error_number[1]`` to
+``[5]``, which it leaves undecided::
+
+    ERROR equiv  5 of 6 items passed, 214 s
+      error registers: 5 of 2249 registers' next states are undecided:
+      u_error.error_number[1], u_error.error_number[2], ...
+
+These are the sum bits of the 55-source error count. The ECO keeps the
+base's adder tree, and revision C's resynthesis builds another: both use 41
+full adders, but the sources meet in other groups. The project's own
+equivalence run (``make revc-eqcheck GRADE=1g``) proves the routed netlist
+equal to revision C's RTL, with both clocks and the slices as boxes::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+    of mode replace, with registers free (not paired one to one), ...
+
+and on the base's routed netlist against the same RTL it fails::
+
+    diagnosis: registers without partner (no port rests on them): candidate spare_00_flop_1, ...
+    Verdict: NOT-EQUIVALENT (exit 1)
+
+The undecided points stand in ``signoff/pending`` with a 'tool:' reason.
+
+
+Layers
+------
+
+Sign-off's ``frozen`` check keeps ``base_layers``: no cell was added, moved,
+resized or removed, and fill is the base's. The rerouted nets lost the M6
+and M7 runs that six of them had in the base (six vias on V5 and M6, three
+on V6 and M7), and their new routes stay on M1 to M5. V7 to M9, which carry
+the supply alone, are unchanged.
+
+
+What failed or went unchecked
+-----------------------------
+
+* Sign-off ``equiv`` on the count's sum bits, above.
+* ``test=chains,report_meet`` placed the write of ``report_only`` against
+  the lost wakeup by a timing that the interface then stated more closely;
+  the bench was brought to the interface's wording after this run.
+* No spare OAI22, XOR2 or buffer was needed, so those kinds are untried in
+  an ECO.
