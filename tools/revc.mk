@@ -78,13 +78,23 @@ $(REVC_GDS): $(REVC_STAMPS)/gds
 	klayout -b -r flow/viq_top/gds_check.py -rd gds=$@ -rd layout_def=$(REVC_FINAL_DEF) -rd top=$(top_TOP)
 
 $(REVC_STAMPS)/picture: FORCE | $(REVC_FINAL_DEF)
-	$(call content_stamp,$(REVC_STAMPS)/final flow/viq_top/image.tcl,$(OPENROAD) -version)
+	$(call content_stamp,$(REVC_STAMPS)/final flow/viq_top/image.tcl flow/viq_top/image_spares.tcl,$(OPENROAD) -version)
 
 $(REVC_PICTURE): $(REVC_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(CELL_LEFS) $(abspath $(SLICE_COPY)/viq_slice.lef)' \
 	  IMAGE_DEF=$(REVC_FINAL_DEF) IMAGE_PNG=$@ \
 	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/viq_top/image.tcl > $(REVC_LOGS)/6_picture.log 2>&1 \
 	  || { tail -20 $(REVC_LOGS)/6_picture.log; exit 1; }
+
+# the used spares (yellow) and the unused (green) around the changed units
+REVC_SPARE_PICTURE = $(REVC_DIR)/viq_top_spares.png
+REVC_PICTURE_AREA = 55 55 135 120
+
+$(REVC_SPARE_PICTURE): $(REVC_STAMPS)/picture
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(CELL_LEFS) $(abspath $(SLICE_COPY)/viq_slice.lef)' \
+	  IMAGE_DEF=$(REVC_FINAL_DEF) IMAGE_PNG=$@ IMAGE_AREA='$(REVC_PICTURE_AREA)' IMAGE_WIDTH=900 \
+	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/viq_top/image_spares.tcl > $(REVC_LOGS)/6_spare_picture.log 2>&1 \
+	  || { tail -20 $(REVC_LOGS)/6_spare_picture.log; exit 1; }
 
 # Equivalence of the ECO's routed netlist with revision C's RTL in eqcheck,
 # with both clocks and the slices as boxes; it stands in where sign-off's
@@ -117,6 +127,6 @@ revc-eco: $(REVC_RESULTS)/5_route.odb
 revc-final: $(REVC_FINAL_DEF)
 revc-gds: $(REVC_GDS)
 revc-picture: $(REVC_PICTURE)
-revc-layout: revc-gds revc-picture
+revc-layout: revc-gds revc-picture $(REVC_SPARE_PICTURE)
 
 .DEFAULT_GOAL := $(revc_goal)
