@@ -102,7 +102,8 @@ report_power -digits 6 -instances [get_cells u_slice*] >> $report
 # duty and toggles of the net on a pin, as the activity file gave them
 proc net_activity {pin} {
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || ![dict exists $::seen [get_full_name $net]]} {
+  # an open output (an unused spare's) has no net, which the timer gives as NULL
+  if {$net eq "" || $net eq "NULL" || ![dict exists $::seen [get_full_name $net]]} {
     return {}
   }
   dict get $::seen [get_full_name $net]
