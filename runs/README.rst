@@ -69,13 +69,15 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 58  top_1g     673dfdd release 1.3, PASS       +4.7    0      +9.8 (FF)      21       0     3,069     grade_1g.rst
 59  slice_1g   \-      spares, sign-off        +5.4    0      +9.6 (FF)      1        0     2,681     spares_1g.rst
 59  top_1g     \-      spares, sign-off        +2.4    0      +10.3 (FF)     15       0     3,122     spares_1g.rst
+59  top_1g     \-      trial, 15 ps kept       +15.9   \-     -14.0 (FF)     15       \-    \-        spares_1g.rst
+59  top_1g     \-      trial, inputs later     +13.6   \-     +6.4 (FF)      60       \-    \-        spares_1g.rst
 60  top_1g_c   \-      revision C, try 1       -130.9  \-     \-             \-       0     3,122     revc_eco.rst
 60  top_1g_c   \-      revision C, try 2       -68.7   \-     +10.3 (FF)     \-       0     3,122     revc_eco.rst
 60  top_1g_c   \-      revision C, try 3       +2.9    0      +10.3 (FF)     \-       0     3,122     revc_eco.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
 
 Runs 59 and 60 are the 1 GHz base with spare cells and revision C's ECO on
-the working build, at the commits from 6a1b8b3 to 868b7e8; their records
+the working build, at the commits from 6a1b8b3 to 8ca9a27; their records
 are Vilaine-IQ runs, spare cells in the 1 GHz base, and revision C. Run 60's
 cell area is the base's, since the ECO adds no cell.
 

@@ -6,7 +6,7 @@ interface, Report-only lost-wakeup check). It is made as a metal-only ECO of
 the 1 GHz base's routed top (Vilaine-IQ runs, spare cells), by
 ``flow/viq_top/eco_revc.tcl`` in ``build/revc_1g``. This record covers the
 three ECO attempts of run 60 on the working build, at the commits from
-be850b0 to 868b7e8.
+be850b0 to 8ca9a27.
 
 
 The cone
@@ -144,12 +144,43 @@ on V6 and M7), and their new routes stay on M1 to M5. V7 to M9, which carry
 the supply alone, are unchanged.
 
 
+Sign-off
+--------
+
+The whole sign-off of try 3 with revision C's bench passed 29 checks and
+ended with ``equiv`` open (above), ``gatesim`` failing and the record not
+yet written; the record was then written from it, and the gate-level miss
+listed. Run again, with both in ``signoff/pending``::
+
+    OPEN  equiv        5 of 6 items passed, 1116 s
+    OPEN  gatesim      23 of 24 items passed, 1651 s
+    SIGNOFF OPEN viq_top_1g_revc (not signed off): 30 passed; open: gatesim, equiv; not applicable: antenna, faults The ``frozen`` figures::
+
+    cells_added 0  cells_removed 0  cells_resized 0  cells_moved 0  nets_rerouted 88
+    PASS  frozen       9 of 9 items passed
+
+Sign-off counts 88 rerouted nets against the script's 87; the one net of
+difference was not looked into. Setup is +2.9 ps and hold +27.4 ps at
+SS and +10.3 ps at FF, as in the base; IR drop at full load is 0.98%, and
+power at the 1 GHz full load 47.24 mW against the base's 47.23 mW.
+Gate-level ``test=resets`` from the random start of seed 1 fails as the
+base's does (Vilaine-IQ runs, spare cells in the 1 GHz base).
+
+The bench of revision C (``test=chains,report_meet`` and
+``test=wakeups,report_only`` beside revision B's runs) passed 16 of 16 runs,
+with line coverage 100% (641 of 641), branch coverage 99.5% (201 of 202) and
+29 of 30 mutants caught (the survivor is revision B's ``u_scrub.turn[2]`` in
+reset).
+
 What failed or went unchecked
 -----------------------------
 
 * Sign-off ``equiv`` on the count's sum bits, above.
-* ``test=chains,report_meet`` placed the write of ``report_only`` against
-  the lost wakeup by a timing that the interface then stated more closely;
-  the bench was brought to the interface's wording after this run.
+* ``test=chains,report_meet`` first placed the write of ``report_only``
+  two cycles early against the lost wakeup; it was brought to the
+  interface's wording, under which the RTL defers a report raised from the
+  cycle after the write's access, and it fails with its expectation moved
+  one cycle.
+* Gate-level ``test=resets`` from seed 1, as in the base.
 * No spare OAI22, XOR2 or buffer was needed, so those kinds are untried in
   an ECO.

@@ -85,6 +85,25 @@ own timing read +2.7 ps. The routed hold repair had taken setup from
 the flow ends at +7.3 ps with hold at +27.4, +16.5 and +8.6 ps at SS, TT
 and FF; sign-off reads +2.4 ps.
 
+Flat timing with the slices (``scripts/flat_timing.sh``) then read this
+base at -3.4 ps at SS, on ``cmpl_tag[27]`` into ``u_complete.wake_valid[3]``
+and ``parity_error[3]`` and on ``cmpl_tag[59]`` into ``wake_valid[6]``,
+where release 1.3 read +6.1 ps. Two attempts to buy those picoseconds in the
+flow failed, and the base stayed at the 8 ps margin:
+
+======================================== ============ ========================== ==========
+attempt                                  flow setup   flow hold, SS / TT / FF    overflow
+======================================== ============ ========================== ==========
+8 ps kept through hold repair (kept)     +7.3 ps      +27.4 / +16.5 / +8.6 ps    15 (17)
+15 ps kept through hold repair           +15.9 ps     -11.4 / -13.6 / -14.0 ps   15 (17)
+completion inputs timed 12 ps later      +13.6 ps     +18.2 / +10.7 / +6.4 ps    60 (50)
+======================================== ============ ========================== ==========
+
+With 15 ps kept, the hold repair could no longer pad the input paths that
+need it. Timing the completion inputs later changed the synthesized netlist
+and its placement, and the global route ended 50 tracks over against the
+limit of 39; its own setup figure is on the tighter inputs.
+
 The ECO margin at every endpoint of the register file, error unit and flush
 unit, from the sign-off run's own database and parasitics at SS
 (``scripts/unit_margin.sh``, 301 endpoints, 25 ps)::
@@ -124,7 +143,13 @@ is the one that the flow shows first.
 Sign-off
 --------
 
-``viq_slice_1g`` passed every check but the record, which run 59 rewrote.
+``viq_slice_1g`` passed every check but the record, which run 59 rewrote;
+run again::
+
+    SIGNOFF PASS viq_slice_1g: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN viq_top_1g (not signed off): 31 passed; open: gatesim; not applicable: antenna, faults
+
+
 ``viq_top_1g`` passed every check but three: the record (the power, from the
 slices' clock power), the slice's level (whose report held the record's
 failure) and gate-level simulation of ``test=resets`` from the random start
@@ -141,6 +166,7 @@ What failed or went unchecked
 -----------------------------
 
 * Gate-level ``test=resets`` from seed 1, above.
+* Flat timing of the base at -3.4 ps on three completion input paths, above.
 * The clock power of the spare flops, 0.46 mW a slice, was not weighed
   against fewer flops per island; the mix is the plan's.
 * The top's share at placement, 2.71% of the placed cells, is above the
