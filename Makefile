@@ -57,7 +57,7 @@ ci-layout: slice-place-report slice-placed slice-eqcheck
 # sign-off of both its levels
 SLICE_1G_PLACED_DEF = $(BUILD_DIR)/slice_1g/viq_slice_placed.def
 
-ci-layout-1g: revb-source
+ci-layout-1g: grade-1g-source
 	$(MAKE) GRADE=1g slice-place-report slice-placed slice-eqcheck
 	scripts/check_floorplan.sh slice $(SLICE_1G_PLACED_DEF) --config flow/viq_slice/config_1g.mk \
 	  --netlist $(BUILD_DIR)/slice_1g/synth/viq_slice.v --log $(BUILD_DIR)/checks/viq_slice_1g.floorplan.log
@@ -111,13 +111,14 @@ signoff-revc:
 top-layout:
 	$(MAKE) top-gds top-bumps top-picture
 
-# the 1 GHz grade: revision B's sources, hardened anew at both levels
+# the 1 GHz grade: revision B's sources, with the register port's reset guard
+# at the top, hardened anew at both levels
 grade-1g: grade-1g-slice grade-1g-top
 
 grade-1g-slice: revb-source
 	$(MAKE) GRADE=1g slice-gds slice-views slice-eqcheck
 
-grade-1g-top: revb-source
+grade-1g-top: grade-1g-source
 	@test -f $(REVB_FINAL_DEF) || { echo "the 1 GHz top keeps revision B's pins: make revb-layout first"; exit 1; }
 	$(MAKE) GRADE=1g top-layout
 
@@ -136,6 +137,7 @@ own-checks:
 	@status=0; \
 	scripts/four_state.sh $(OWN_SOURCE) || status=1; \
 	scripts/bench_random_start.sh --source $(OWN_SOURCE) || status=1; \
+	scripts/regport_powerup.sh --source $(OWN_SOURCE) || status=1; \
 	scripts/scan_shift.sh --source $(OWN_SOURCE) $(SLICE_RUN) $(TOP_RUN) || status=1; \
 	scripts/vt_share.sh --top $(TOP_RUN) --slice $(SLICE_RUN) || status=1; \
 	scripts/flat_timing.sh --top $(TOP_RUN) --slice $(SLICE_RUN) || status=1; \
@@ -147,16 +149,16 @@ own-checks:
 own-checks-revb: revb-source
 	$(MAKE) own-checks OWN_SOURCE=$(REVB_SOURCE) TOP_RUN=$(OUT)/viq_top_revb OWN_SIM_OUT=build/own_sim/revb
 
-# the 1 GHz grade: revision B's sources, the grade's runs and constraints,
+# the 1 GHz grade: its copy of revision B's sources, the grade's runs and constraints,
 # and the base's spare reach and ECO margin at the register file, error unit
 # and flush unit (Vilaine-IQ plan, Island distance and ECO margin)
 ISLAND_DISTANCE_UM = 20
 ECO_MARGIN_PS = 25
 SPARE_UNITS = u_regs u_error u_flush
 
-own-checks-1g: revb-source
+own-checks-1g: grade-1g-source
 	@status=0; \
-	$(MAKE) own-checks GRADE=1g OWN_SOURCE=$(REVB_SOURCE) SLICE_RUN=$(OUT)/viq_slice_1g TOP_RUN=$(OUT)/viq_top_1g \
+	$(MAKE) own-checks GRADE=1g OWN_SOURCE=$(GRADE_1G_SOURCE) SLICE_RUN=$(OUT)/viq_slice_1g TOP_RUN=$(OUT)/viq_top_1g \
 	  OWN_SIM_OUT=build/own_sim/1g || status=1; \
 	scripts/spare_distance.sh $(BUILD_DIR)/top_1g/viq_top_final.def --limit $(ISLAND_DISTANCE_UM) \
 	  --prefixes "$(addsuffix .,$(SPARE_UNITS))" --out $(BUILD_DIR)/checks/viq_top_1g.spare_distance.txt || status=1; \

@@ -263,6 +263,15 @@ reset          domain       minimum length        func                          
 ``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles  bounded to 10 ns, no hold check       4.5 ns on ``reg_clk``
 ============== ============ ===================== ===================================== ======================
 
+Order of release. The 1 GHz grade (and revision C on it) takes no register
+access while the ``reg_clk`` side is in reset (Vilaine-IQ interface, Resets),
+so the two resets may be released in any order. The 850 MHz grade and
+revision B lack that guard: from power-up, a ``clk`` side that leaves reset
+before ``reg_clk`` has had a rising edge with ``reg_rst_n`` low can perform
+a register write of random content left in the ``reg_clk`` side's request
+register. There, apply ``reg_rst_n`` with ``reg_clk`` running for at least
+one rising edge before ``rst_n`` is released.
+
 In ``scan_mode`` both synchronizers are bypassed and the tester drives the
 resets as clocked inputs. Their removal checks in ``shift`` are met by delay
 cells added on the routed database (seven on ``rst_n``, four on
@@ -520,7 +529,8 @@ are unchanged. The new flops sit on five leaf nets of the top's ungated
 Speed grade 1 GHz
 -----------------
 
-The 1 GHz grade has revision B's function and register map and drops into
+The 1 GHz grade has revision B's function and register map, with the
+register port's reset guard added from release 1.4 on, and drops into
 the chip where revision B stands: the top's outline, ports, pin shapes and
 layers, pin order and bump map are revision B's, which the grade's sign-off
 checks against revision B's routed top (``[frozen]`` in

@@ -550,6 +550,17 @@ A reset of one domain alone:
   abandoned one has fallen there, so it cannot take a stale acknowledge.
 * The host must not raise ``reg_req`` while ``reg_rst_n`` is low.
 
+Register port from power-up (1 GHz grade and revision C only): the ``clk``
+side takes no request while the ``reg_clk`` side is in reset, as it sees
+that side's reset synchronizer (its second stage, ahead of the scan bypass)
+through a two-flop synchronizer into ``clk``.
+The ``reg_clk`` side clears its request on an edge of ``reg_clk``, so from
+power-up it may hold a request of any content until the first such edge in
+reset. A ``clk`` side that leaves reset before that edge would otherwise
+perform it, a write to any register. The guard adds no latency to an access:
+the ``reg_clk`` side leaves reset at least one ``reg_clk`` cycle before it
+can send a request. The 850 MHz grade and revision B do not have the guard.
+
 
 Test
 ----

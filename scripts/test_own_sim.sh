@@ -65,5 +65,10 @@ expect_failure power_foreign_activity "activity names not in the netlist" \
 expect_failure ir_bad_line "VDD.voltage.csv:4: cannot read" \
   scripts/ir_map.sh "$cases/ir_bad_line"
 
+# power-up request: the checkout's sources have no reset guard at the
+# register port, and the held request is performed
+expect_failure regport_powerup_unguarded "power-up request run FAILED" \
+  scripts/regport_powerup.sh --source .
+
 echo "$passed as expected, $failed not"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,6 @@
 include = ["signoff/viq_top_1g.limits.toml", "signoff/viq_top_bumps.toml"]
 name = "viq_top_1g"
-design = "build/revb/source/design.json"
+design = "build/grade_1g/source/design.json"
 patience = 3
 
 [files]
@@ -50,6 +50,11 @@ reason = "register port request level into clk, two-flop synchronizer u_regport.
 scheme = "synchroniser"
 from = ["u_regport.done"]
 reason = "register port done level into reg_clk, two-flop synchronizer u_regport.u_done_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_reset.u_second"]
+reason = "the register port's reset synchronizer, second stage, into clk through the two-flop synchronizer u_regport.u_port_sync: the clk side takes no request while the reg_clk side is in reset"
 
 [[crossing]]
 scheme = "qualified"

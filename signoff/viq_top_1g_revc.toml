@@ -59,6 +59,11 @@ from = ["u_regport.done"]
 reason = "register port done level into reg_clk, two-flop synchronizer u_regport.u_done_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_port_reset.u_second"]
+reason = "the register port's reset synchronizer, second stage, into clk through the two-flop synchronizer u_regport.u_port_sync: the clk side takes no request while the reg_clk side is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regport.request_write", "u_regport.request_addr", "u_regport.request_wdata"]
 reason = "held from launch until the next launch; sampled into access_* only while the synchronized request is seen"
