@@ -28,11 +28,14 @@ CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # Speed grade: empty for 850 MHz. GRADE=1g builds the 1 GHz grade from
 # revision B's patched sources, in folders of its own, and the constraints
-# take their period and budgets from VIQ_GRADE.
+# take their period and budgets from VIQ_GRADE. Its top takes them from the
+# grade's own copy, which adds the register port's reset guard; the slice's
+# are the same in both copies and keep revision B's path.
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
-GRADE_SOURCE = $(if $(GRADE),$(BUILD_DIR)/revb/source/design.json)
+GRADE_SOURCE = $(if $(GRADE),$(BUILD_DIR)/grade_1g/source/design.json)
 GRADE_RTL_ROOT = $(if $(GRADE),$(BUILD_DIR)/revb/source/)
+GRADE_TOP_RTL_ROOT = $(if $(GRADE),$(BUILD_DIR)/grade_1g/source/)
 GRADE_STAMP = $(if $(GRADE),echo grade $(GRADE),true)
 # the 1 GHz grade's base layers carry spare cells, placed after global placement
 SPARE_FILES = $(if $(GRADE),flow/common/spares.tcl)
@@ -51,7 +54,7 @@ slice_BOXES =
 slice_MACRO_LIBS ?=
 
 top_TOP = viq_top
-top_RTL = $(addprefix $(GRADE_RTL_ROOT),rtl/viq_pkg.sv $(WRAPPER_RTL) $(sort $(wildcard rtl/viq_top*.sv)) rtl/viq_slice.sv)
+top_RTL = $(addprefix $(GRADE_TOP_RTL_ROOT),rtl/viq_pkg.sv $(WRAPPER_RTL) $(sort $(wildcard rtl/viq_top*.sv)) rtl/viq_slice.sv)
 top_SDC = constraints/viq_top_flow.sdc
 top_BOXES = viq_slice
 

@@ -127,6 +127,24 @@ revb-overflow:
 revb-run:
 	$(ORFS_REVB) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
 
+# The 1 GHz grade's sources: revision B's copy with the register port's reset
+# guard (Vilaine-IQ interface, Resets), which the 850 MHz grade and revision
+# B do not carry. The slice's sources are the same in both copies.
+GRADE_1G_DIR = $(BUILD_DIR)/grade_1g
+GRADE_1G_SOURCE = $(GRADE_1G_DIR)/source
+GRADE_1G_PATCHES = eco/grade_1g_rtl.patch eco/grade_1g_design.patch
+
+$(GRADE_1G_DIR)/stamps/source: FORCE | $(REVB_SOURCE)/design.json
+	$(call content_stamp,$(REVB_STAMPS)/source $(GRADE_1G_PATCHES),true)
+
+$(GRADE_1G_SOURCE)/design.json: $(GRADE_1G_DIR)/stamps/source
+	rm -rf $(GRADE_1G_SOURCE) && mkdir -p $(GRADE_1G_SOURCE)
+	cp -r $(REVB_SOURCE)/rtl $(REVB_SOURCE)/tb $(REVB_SOURCE)/model $(REVB_SOURCE)/design.json $(GRADE_1G_SOURCE)/
+	for patch in $(GRADE_1G_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(GRADE_1G_SOURCE) < $$patch || exit 1; done
+
+.PHONY: grade-1g-source
+grade-1g-source: $(GRADE_1G_SOURCE)/design.json
+
 .PHONY: revb-source revb-synth revb-cone revb-eco revb-final revb-gds revb-picture revb-layout
 revb-source: $(REVB_SOURCE)/design.json
 revb-synth: $(REVB_NETLIST)

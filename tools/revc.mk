@@ -1,5 +1,5 @@
-# Revision C: revision B's patched copy patched again, its synthesis at the
-# 1 GHz grade, and the metal-only ECO on the grade's routed top. Included
+# Revision C: the 1 GHz grade's copy of revision B patched again, its
+# synthesis at the grade, and the metal-only ECO on the grade's routed top. Included
 # after revb.mk. The grade's base build is never changed here.
 revc_goal := $(.DEFAULT_GOAL)
 
@@ -11,17 +11,17 @@ REVC_STAMPS = $(REVC_DIR)/stamps
 REVC_SOURCE = $(REVC_DIR)/source
 REVC_PATCHES = eco/revc_rtl.patch $(wildcard eco/revc_bench.patch eco/revc_checks.patch) eco/revc_design.patch
 
-# sources: revision B's copy, patched again
-$(REVC_STAMPS)/source: FORCE | $(REVB_SOURCE)/design.json
-	$(call content_stamp,$(REVB_STAMPS)/source $(REVC_PATCHES),true)
+# sources: the 1 GHz grade's copy of revision B, patched again
+$(REVC_STAMPS)/source: FORCE | $(GRADE_1G_SOURCE)/design.json
+	$(call content_stamp,$(GRADE_1G_DIR)/stamps/source $(REVC_PATCHES),true)
 
 $(REVC_SOURCE)/design.json: $(REVC_STAMPS)/source
 	rm -rf $(REVC_SOURCE) && mkdir -p $(REVC_SOURCE)
-	cp -r $(REVB_SOURCE)/rtl $(REVB_SOURCE)/tb $(REVB_SOURCE)/model $(REVB_SOURCE)/design.json $(REVC_SOURCE)/
+	cp -r $(GRADE_1G_SOURCE)/rtl $(GRADE_1G_SOURCE)/tb $(GRADE_1G_SOURCE)/model $(GRADE_1G_SOURCE)/design.json $(REVC_SOURCE)/
 	for patch in $(REVC_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(REVC_SOURCE) < $$patch || exit 1; done
 
 # synthesis of the copy, with the grade's top settings (GRADE=1g)
-revc_RTL = $(patsubst $(GRADE_RTL_ROOT)rtl/%,$(REVC_SOURCE)/rtl/%,$(top_RTL))
+revc_RTL = $(patsubst $(GRADE_TOP_RTL_ROOT)rtl/%,$(REVC_SOURCE)/rtl/%,$(top_RTL))
 REVC_NETLIST = $(REVC_DIR)/synth/viq_top.v
 REVC_SYNTH_WORDS = top $(top_TOP) out $(REVC_DIR)/synth sdc $(top_SDC) threads $(THREADS) \
   blackboxes "$(top_BOXES)" macro_libs "$(top_MACRO_LIBS)" dont_use "$(VIQ_DONT_USE)" libs "$(SLOW_LIBS)" rtl "$(revc_RTL)"
