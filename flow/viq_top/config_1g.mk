@@ -26,3 +26,11 @@ export SPARE_DENSE_GRID = 4 3
 # Setup margin kept through the hold repair on the routed top
 # (sign-off read the worst input path 4 ps slower than the flow)
 export ECO_SETUP_MARGIN = 8
+
+# Setup margin on the clk inputs in that repair, for flat timing's later
+# reference (Vilaine-IQ runs, spare cells: flat -3.4 ps on the completion
+# inputs, the top's own +2.4 ps)
+export ECO_INPUT_SETUP_MARGIN = 16
+# and the setup that the completion parity's long paths are repaired to
+# first, in that repair's view, so that hold delay fits on the short branches
+export ECO_INPUT_SETUP_REPAIR = 30

@@ -75,6 +75,9 @@ proc expect {inst functions what} {
 # the net at the start of a chain of buffers
 proc root {net} {
   while {1} {
+    if {![driven $net]} {
+      return $net
+    }
     set cell [driver $net]
     if {[function $cell] ni {BUF HB1 HB2 HB3 HB4}} {
       return $net
@@ -184,28 +187,33 @@ for {set s 0} {$s < 8} {incr s} {
   lappend capture_gates $cell
 }
 
-# "no lost wakeup" of all slices, and the AND cells that make it
+# "a lost wakeup" of any slice: an AND of the kind-6 term and the reset,
+# whose term is the inverse of the AND cells over the registers' QN
 set kinds_6 [register u_error.error_kinds\[6\]]
 set kinds_6_gate [driver [pin_net $kinds_6 D]]
-expect $kinds_6_gate NOR2 "the D of error_kinds\[6\]"
-set none_lost ""
+expect $kinds_6_gate AND2 "the D of error_kinds\[6\]"
+set any_lost ""
 foreach net [inputs $kinds_6_gate] {
-  foreach input [inputs [driver $net]] {
+  set cell [driver $net]
+  if {[function $cell] ne "INV"} {
+    continue
+  }
+  foreach input [inputs [driver [lindex [inputs $cell] 0]]] {
     if {[lsearch -exact $watchdog_n $input] >= 0} {
-      set none_lost $net
+      set any_lost $net
     }
   }
 }
-if {$none_lost eq ""} {
+if {$any_lost eq ""} {
   error "eco: error_kinds\[6\] is not made from the watchdog registers"
 }
-set kinds_6_reset_n [lindex [lsearch -all -inline -not -exact [inputs $kinds_6_gate] $none_lost] 0]
 
-# the error flags, and the reset as error_flush's NOR2 takes it (low true)
+# the error flags; error_flush's AND2 takes the flushing sources and the
+# reset as released (high true)
 set error_any [register u_error.error_any]
 set error_flush [register u_error.error_flush]
 set flush_gate [driver [pin_net $error_flush D]]
-expect $flush_gate NOR2 "the D of error_flush"
+expect $flush_gate AND2 "the D of error_flush"
 
 # the error request (any source, drain error, or reset) that enables the
 # record's clock gates, and the flushing sources below it
@@ -218,17 +226,47 @@ if {[lsearch -exact [inputs $any_gate] $request] < 0} {
   error "eco: error_any and the record's clock gate do not share their request"
 }
 set request_gate [driver $request]
-expect $request_gate NAND2 "the error request"
-set none_flushing ""
+expect $request_gate OR2 "the error request"
+set flushing ""
 foreach net [inputs $request_gate] {
   if {[lsearch -exact [inputs $flush_gate] $net] >= 0} {
-    set none_flushing $net
+    set flushing $net
   }
 }
-if {$none_flushing eq ""} {
+if {$flushing eq ""} {
   error "eco: error_flush does not share the flushing sources with the request"
 }
-set reset_n [lindex [lsearch -all -inline -not -exact [inputs $flush_gate] $none_flushing] 0]
+set released [lindex [lsearch -all -inline -not -exact [inputs $flush_gate] $flushing] 0]
+
+# the reset as asserted (high true): the base's inverter of the released
+# one, which the layout may have buffered
+proc driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc inverse {net} {
+  set origin [root $net]
+  if {[driven $origin] && [function [driver $origin]] eq "INV"} {
+    return [lindex [inputs [driver $origin]] 0]
+  }
+  foreach inst [$::block getInsts] {
+    if {[function $inst] ne "INV" || [llength [inputs $inst]] != 1 || ![driven [lindex [inputs $inst] 0]]} {
+      continue
+    }
+    if {[root [lindex [inputs $inst] 0]] eq $origin} {
+      return [pin_net $inst Y]
+    }
+  }
+  return ""
+}
+set reset_n [inverse $released]
+if {$reset_n eq ""} {
+  error "eco: the released reset has no inverter"
+}
 
 set number_gate [driver [pin_net [register u_error.error_number\[0\]] D]]
 expect $number_gate NOR2 "the D of error_number\[0\]"
@@ -302,9 +340,9 @@ set request_moved [lmap iterm [loads $request] {
 }]
 gate $NAND2 request_or_take [list A $no_request B $deferred_ready_n] $request_moved
 
-set flushing [gate $INV flushing [list A $none_flushing] {}]
-gate $NOR2 none_flushing_or_take [list A $flushing B $take] [list [$flush_gate findITerm [expr {
-  [[$flush_gate findITerm A] getNet] eq $none_flushing ? "A" : "B"}]]]
+set none_flushing [gate $INV none_flushing [list A $flushing] {}]
+gate $NAND2 flushing_or_take [list A $none_flushing B $take_n] [list [$flush_gate findITerm [expr {
+  [[$flush_gate findITerm A] getNet] eq $flushing ? "A" : "B"}]]]
 
 set number_odd [gate $INV number_odd [list A $number_even] {}]
 gate $NOR2 number_even_or_take [list A $number_odd B $take] [lmap iterm [loads $number_even] {
@@ -312,9 +350,9 @@ gate $NOR2 number_even_or_take [list A $number_odd B $take] [lmap iterm [loads $
 }]
 
 # kind 6: a captured lost wakeup, a deferred one, or the take
-set any_lost [gate $INV any_lost [list A $none_lost] {}]
 set lost_or_take [gate $NAND2 lost_or_take [list A $lost_n B $take_n] {}]
-gate $NOR2 none_lost_or_take [list A $any_lost B $lost_or_take] [lmap iterm [loads $none_lost] {
+set none_lost_or_take [gate $NOR2 none_lost_or_take [list A $any_lost B $lost_or_take] {}]
+gate $INV any_lost_or_take [list A $none_lost_or_take] [lmap iterm [loads $any_lost] {
   expr {[$iterm getInst] eq $kinds_6_gate ? $iterm : [continue]}
 }]
 
@@ -327,15 +365,26 @@ foreach bit {1 2} {
 }
 
 # The kinds record's bit 6 loads from kind 6 alone now. Its D gate takes
-# (kind 6 and reset) in place of (kind 6 and an error taken): its A2 moves
-# from that term to the low-true reset.
+# (kind 6 and reset) in place of (kind 6 and an error taken): the pin beside
+# kind 6's in the OAI22 moves from that term to the high-true reset.
 set record_6 [register u_error.err_kinds\[6\]]
 set record_6_gate [driver [pin_net $record_6 D]]
 expect $record_6_gate OAI22 "the D of err_kinds\[6\]"
-if {[pin_net $record_6_gate A1] ne [pin_net $kinds_6 QN] || [pin_net $record_6_gate B1] ne [pin_net $record_6 QN]} {
+set kind_pin ""
+set self_pin ""
+foreach pin {A1 A2 B1 B2} {
+  if {[pin_net $record_6_gate $pin] eq [pin_net $kinds_6 QN]} {
+    set kind_pin $pin
+  }
+  if {[pin_net $record_6_gate $pin] eq [pin_net $record_6 QN]} {
+    set self_pin $pin
+  }
+}
+if {$kind_pin eq "" || $self_pin eq "" || [string index $kind_pin 0] eq [string index $self_pin 0]} {
   error "eco: err_kinds\[6\] is not the OAI22 of error_kinds\[6\] and itself"
 }
-move_load [$record_6_gate findITerm A2] $reset_n
+set partner [string index $kind_pin 0][expr {[string index $kind_pin 1] == 1 ? 2 : 1}]
+move_load [$record_6_gate findITerm $partner] $reset_n
 
 # the deferred flag: set by a deferred lost wakeup, cleared by the flush
 # that reaches the slices, by its own take and by reset; the late take is
@@ -355,9 +404,11 @@ set hold [pin_net $count_gate B2]
 if {$hold ne [pin_net [driver [pin_net [register u_regs.wd_count\[0\]] D]] B2]} {
   error "eco: the bits of wd_count do not share a hold term"
 }
-set hold_gate [driver [root $hold]]
-expect $hold_gate INV "the hold term of wd_count"
-set write_count [lindex [inputs $hold_gate] 0]
+# the load term, write or reset, is the base's inverter of the hold term
+set write_count [inverse $hold]
+if {$write_count eq ""} {
+  error "eco: the hold term of wd_count has no inverter"
+}
 set wdata_8_n [pin_net [register u_regport.access_wdata\[8\]] QN]
 set wdata_8 [gate $NOR2 wdata_8 [list A $wdata_8_n B $reset_n] {}]
 set report_only_d_n [gate $AOI22 report_only_d_n [list A1 $write_count A2 $wdata_8 B1 $hold B2 $report_only] {}]
@@ -365,37 +416,40 @@ set report_only_d [gate $INV report_only_d [list A $report_only_d_n] {}]
 move_load [$report_only_flop findITerm D] $report_only_d
 
 # Read data bit 8 at WD_COUNT, for reads alone as the other bits are: the
-# address decode is the load term's, and the access's write bit is the one
-# the read mux takes.
-set write_gate [driver $write_count]
-set address_zero ""
-foreach net [inputs $write_gate] {
-  foreach input [inputs [driver $net]] {
-    if {$input eq [pin_net [register u_regport.access_addr\[0\]] QN]} {
-      set address_zero $net
-    }
-  }
+# decode of address 0 is built from the six address registers' QN, and the
+# access's write bit is the one the read mux takes, or an inverter of its QN.
+set address_n [lmap bit {0 1 2 3 4 5} {pin_net [register u_regport.access_addr\[$bit\]] QN}]
+set pairs_nonzero {}
+foreach {first second} $address_n {
+  lappend pairs_nonzero [gate $NAND2 address_pair_[llength $pairs_nonzero] [list A $first B $second] {}]
 }
-if {$address_zero eq ""} {
-  error "eco: no decode of address 0 in WD_COUNT's load term"
-}
+set low_zero [gate $NOR2 address_low_zero [list A [lindex $pairs_nonzero 0] B [lindex $pairs_nonzero 1]] {}]
+set low_nonzero [gate $INV address_low_nonzero [list A $low_zero] {}]
+set address_zero [gate $NOR2 address_zero [list A $low_nonzero B [lindex $pairs_nonzero 2]] {}]
+set write_n [pin_net [register u_regport.access_write] QN]
 set write ""
-foreach iterm [loads [pin_net [register u_regport.access_write] QN]] {
+foreach iterm [loads $write_n] {
   if {[function [$iterm getInst]] eq "INV"} {
     set write [pin_net [$iterm getInst] Y]
   }
 }
 if {$write eq ""} {
-  error "eco: the access's write bit has no inverter"
+  set write [gate $INV write [list A $write_n] {}]
 }
+# result[8]'s D comes from an inverter, through the layout's buffers
 set result_8 [register u_regport.result\[8\]]
-set read_buffer [driver [pin_net $result_8 D]]
-expect $read_buffer BUF "the D of result\[8\]"
-set read_8 [pin_net $read_buffer A]
+set read_load [$result_8 findITerm D]
+set read_inverter [driver [pin_net $result_8 D]]
+while {[function $read_inverter] in {BUF HB1 HB2 HB3 HB4}} {
+  set read_load [$read_inverter findITerm A]
+  set read_inverter [driver [$read_load getNet]]
+}
+expect $read_inverter INV "the D of result\[8\]"
+set read_8_n [pin_net $read_inverter A]
 set report_address_n [gate $NAND2 report_address_n [list A $address_zero B $report_only] {}]
 set report_read [gate $NOR2 report_read [list A $report_address_n B $write] {}]
-set read_8_new_n [gate $NOR2 read_8_new_n [list A $read_8 B $report_read] {}]
-gate $INV read_8_new [list A $read_8_new_n] [list [$read_buffer findITerm A]]
+set report_read_n [gate $INV report_read_n [list A $report_read] {}]
+gate $NAND2 read_8_new [list A $read_8_n B $report_read_n] [list $read_load]
 
 # Scan: each used flop joins the chain of its own unit at the link nearest
 # to it, so the chain keeps its ports and grows by one.
