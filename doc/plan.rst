@@ -232,6 +232,21 @@ so a core reset alone leaves the request level to be sampled again and the
 access performed once after reset, and a register-port reset alone leaves the
 ``clk`` side to see the request fall and drop its acknowledge.
 
+The synchronous reset of the ``reg_clk`` side acts only on an edge of
+``reg_clk``, so from power-up its request register holds whatever value it
+came up with until that edge. A ``clk`` side that leaves reset before it
+takes such a request as an access: a write of random content to a register,
+which the bench's random starts met at gate level (seed 1 of the 1 GHz top's
+sign-off) and in the RTL (seed 452 of 600). From release 1.4 the 1 GHz grade
+brings the ``reg_clk`` side's reset synchronizer (its second stage, ahead of
+the scan bypass, so that shift never feeds the port's reset into ``clk``)
+into ``clk`` through one more two-flop synchronizer, and the ``clk`` side
+starts no access while it reads that side as in reset. It costs two flops and
+a gate and no latency, since the ``reg_clk`` side leaves reset a cycle of its
+own before it can send a request. The 850 MHz grade and revision B keep
+release 1.2's logic; their integration note gives the order of release that
+avoids the fault.
+
 
 Test
 ----

@@ -14,6 +14,13 @@ export IO_CONSTRAINTS = $(TOP_FLOW)/pins_kept.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins_kept.tcl
 
 
+# The grade's first global route of release 1.4's netlist ended 62 tracks
+# over (58 to 95 through the repairs), on the spine's horizontal tracks at
+# x = 184 and 215 um, where placement gathers the top's logic; a stricter
+# routability aim than the 0.9 of both grades' shared settings spreads it: 27 tracks at the
+# first route, 22 at the end.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+
 # Spare cells for metal-only changes, after global placement: 24 islands on
 # a 12 x 2 grid over the spine and 12 on a 4 x 3 grid over the register
 # file, error unit and flush unit, where register and error changes land;
