@@ -171,6 +171,7 @@ set NAND2 nand2
 set NOR2 nor2
 set AOI22 aoi22
 set OAI22 oai22
+set BUF buf
 
 
 # lost wakeups, as captured: one register a slice, read through QN, loaded
@@ -482,7 +483,11 @@ proc stitch {flop unit} {
     error "eco: no scan link in $unit"
   }
   lassign $link previous following
-  foreach pin {SI SE} net [list [pin_net $previous QN] [pin_net $following SE]] {
+  # The spare flop hangs on another leaf of the tree than its link, and the
+  # first stitch left 1.1 ps of hold on the scan input at FF (report_only from
+  # wd_count[1]): each new scan input takes a spare buffer.
+  set scan_in [gate $::BUF [$flop getName]_si [list A [pin_net $previous QN]] {}]
+  foreach pin {SI SE} net [list $scan_in [pin_net $following SE]] {
     set iterm [$flop findITerm $pin]
     touch [$iterm getNet] $net
     $iterm disconnect
