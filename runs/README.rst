@@ -74,7 +74,19 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 60  top_1g_c   \-      revision C, try 1       -130.9  \-     \-             \-       0     3,122     revc_eco.rst
 60  top_1g_c   \-      revision C, try 2       -68.7   \-     +10.3 (FF)     \-       0     3,122     revc_eco.rst
 60  top_1g_c   \-      revision C, try 3       +2.9    0      +10.3 (FF)     \-       0     3,122     revc_eco.rst
+61  top_1g     \-      global route, aim 0.9   \-      \-     \-             62       \-    \-        reset_guard_1g.rst
+61  top_1g     \-      global route, 0.40      \-      \-     \-             86       \-    \-        reset_guard_1g.rst
+61  top_1g     \-      sign-off, aim 0.85      +6.8    0      +22.0 / +10.0  27       0     3,193     reset_guard_1g.rst
+61  top_1g_c   \-      revision C, no buffer   +5.9    0      +11.0 / +1.1   \-       0     3,193     revc_eco.rst
+61  top_1g_c   \-      revision C, buffered    +5.9    0      +21.9 / +9.6   \-       0     3,193     revc_eco.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
+
+Run 61 is the 1 GHz base on the netlist with the register port's reset
+guard, laid out and signed off again with revision C made on it, on the
+working build at the commits from ad84740 to the one that recorded it
+(Vilaine-IQ runs, the register port from power-up). Its global-route rows
+are placements tried on copies of the build; the ECO's nine tries are in
+that record.
 
 Runs 59 and 60 are the 1 GHz base with spare cells and revision C's ECO on
 the working build, at the commits from 6a1b8b3 to 8ca9a27; their records

@@ -6,7 +6,56 @@ interface, Report-only lost-wakeup check). It is made as a metal-only ECO of
 the 1 GHz base's routed top (Vilaine-IQ runs, spare cells), by
 ``flow/viq_top/eco_revc.tcl`` in ``build/revc_1g``. This record covers the
 three ECO attempts of run 60 on the working build, at the commits from
-be850b0 to 8ca9a27.
+be850b0 to 8ca9a27, and run 61, the ECO made again on the new base of
+release 1.4 (Vilaine-IQ runs, the register port from power-up), at the
+commits from b905c37 to b58f60f. The sections after the first are run 60's.
+
+
+Run 61, on the new base
+-----------------------
+
+The base's new synthesis built the error unit in other gates, and the
+script was brought to it (the changes are listed in the run's record). The
+change itself is run 60's try 3. It used 52 spares: 17 NOR2, 15 NAND2,
+13 INV, one AOI22, three buffers and three flops, from islands 03, 04, 05,
+15, 16, 17, 27, 30, 31, 34 and 35. Six more gates than run 60 build the
+decode of address 0, which this netlist has in no net of its own, and an
+inverter its write bit; the gates stood 0.1 um to 34.4 um from the centre of
+the cells that each joins (the farthest again the first of the OR tree over
+the slices' reports). The spare flops, each stitched into its unit's chain
+through a spare buffer:
+
+========================== ================= ============================================ ========== ==============
+RTL register               spare             scan link                                    distance   buffer
+========================== ================= ============================================ ========== ==============
+``report_only``            spare_31_flop_2   ``wd_count[1]`` to ``wd_count[2]``           3.9 um     spare_31_buf_1
+``deferred``               spare_31_flop_1   ``err_count[9]`` to ``err_kinds[1]``         2.0 um     spare_03_buf_1
+``watchdog_deferred``      spare_03_flop_2   ``err_log[1]`` to ``err_log[2]``             3.4 um     spare_27_buf_1
+========================== ================= ============================================ ========== ==============
+
+The first stitch of run 61 had no buffer, and sign-off read 1.1 ps of hold
+at FF from ``wd_count[1]`` into ``report_only``'s scan input, whose flop
+hangs on a leaf of the tree 40 ps later than its link's; with the buffers,
+``signoff run --only slack`` read +9.6 ps. 103 nets were routed again, on
+M2 to M5, with no violation left. The own equivalence run proves the routed
+netlist equal to revision C's RTL::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+Sign-off, after the figures of the new layout were recorded::
+
+    PASS  frozen       9 of 9 items passed, 90 s
+    OPEN  equiv        5 of 6 items passed, 629 s
+    SIGNOFF OPEN viq_top_1g_revc (not signed off): 31 passed; open: equiv; not applicable: antenna, faults
+
+with setup +5.9 ps, hold +21.9 ps at SS and +9.6 ps at FF, 105 nets
+rerouted by sign-off's count, and 0 cells added, removed, resized or moved.
+``equiv`` leaves the same five sum bits of the count undecided as in run 60
+(the 'tool:' row stands). The bench of revision C on the grade's copy passed
+with line coverage 100% and branch coverage 99.5%, and 28 of 30 mutants
+were caught: the survivors are revision B's ``u_scrub.turn[2]`` in reset and
+``scan_mode`` inverted in ``u_port_reset``'s bypass, which has no test.
+
 
 
 The cone

@@ -64,19 +64,19 @@ viq_top_1g,bench_issue_per_cycle,6
 viq_top_1g,bench_load_from_ns,259.308
 viq_top_1g,bench_load_to_ns,1729.31
 viq_top_1g,bench_partial_issue_per_cycle,2
-viq_top_1g,cell_area_um2,3122.15
+viq_top_1g,cell_area_um2,3192.82
 viq_top_1g,core_area_um2,52825.5
 viq_top_1g,die_area_um2,55460.1
-viq_top_1g,excepted_endpoints,164
+viq_top_1g,excepted_endpoints,168
 viq_top_1g,exceptions,12
-viq_top_1g,hold_slack_ns,0.010327
+viq_top_1g,hold_slack_ns,0.010005
 viq_top_1g,max_delays_ns,11
 viq_top_1g,period_ns,1
-viq_top_1g,power_mw,47.2349
-viq_top_1g,setup_slack_ns,0.002424
-viq_top_1g,synth_cells,14856
-viq_top_1g,timed_endpoints,13104
-viq_top_1g,wire_length_um,413756
+viq_top_1g,power_mw,47.8092
+viq_top_1g,setup_slack_ns,0.006816
+viq_top_1g,synth_cells,14909
+viq_top_1g,timed_endpoints,13108
+viq_top_1g,wire_length_um,421869
 viq_top_1g_revc,bench_cross_slice_wakeup_cycles,4
 viq_top_1g_revc,bench_cycles,1584
 viq_top_1g_revc,bench_dispatch_per_cycle,6
@@ -84,19 +84,19 @@ viq_top_1g_revc,bench_issue_per_cycle,6
 viq_top_1g_revc,bench_load_from_ns,259.308
 viq_top_1g_revc,bench_load_to_ns,1729.31
 viq_top_1g_revc,bench_partial_issue_per_cycle,2
-viq_top_1g_revc,cell_area_um2,3122.15
+viq_top_1g_revc,cell_area_um2,3192.82
 viq_top_1g_revc,core_area_um2,52825.5
 viq_top_1g_revc,die_area_um2,55460.1
-viq_top_1g_revc,excepted_endpoints,164
+viq_top_1g_revc,excepted_endpoints,168
 viq_top_1g_revc,exceptions,12
-viq_top_1g_revc,hold_slack_ns,0.010327
+viq_top_1g_revc,hold_slack_ns,0.009563
 viq_top_1g_revc,max_delays_ns,11
 viq_top_1g_revc,period_ns,1
-viq_top_1g_revc,power_mw,47.2369
-viq_top_1g_revc,setup_slack_ns,0.002877
-viq_top_1g_revc,synth_cells,14922
-viq_top_1g_revc,timed_endpoints,13116
-viq_top_1g_revc,wire_length_um,414824
+viq_top_1g_revc,power_mw,47.8114
+viq_top_1g_revc,setup_slack_ns,0.005894
+viq_top_1g_revc,synth_cells,14911
+viq_top_1g_revc,timed_endpoints,13120
+viq_top_1g_revc,wire_length_um,423049
 viq_top_revb,bench_cross_slice_wakeup_cycles,4
 viq_top_revb,bench_cycles,1584
 viq_top_revb,bench_dispatch_per_cycle,6
