@@ -212,8 +212,8 @@ Sign-off counts 88 rerouted nets against the script's 87; the one net of
 difference was not looked into. Setup is +2.9 ps and hold +27.4 ps at
 SS and +10.3 ps at FF, as in the base; IR drop at full load is 0.98%, and
 power at the 1 GHz full load 47.24 mW against the base's 47.23 mW.
-Gate-level ``test=resets`` from the random start of seed 1 fails as the
-base's does (Vilaine-IQ runs, spare cells in the 1 GHz base).
+Gate-level ``test=resets`` from the random start of seed 1 failed, in run
+60, as the base's did (fixed in run 61) (Vilaine-IQ runs, spare cells in the 1 GHz base).
 
 The bench of revision C (``test=chains,report_meet`` and
 ``test=wakeups,report_only`` beside revision B's runs) passed 16 of 16 runs,

@@ -159,7 +159,9 @@ passed seeds 2 to 260 but 79, release 1.3's routed top failed seed 218 of
 260 alike, and the RTL passed seeds 1 to 201 from random starts. It is a
 power-up state that the gate-level netlists keep past reset, which the
 spares did not make but moved onto the sign-off's seed 1; its cause was not
-found, and it stands in ``signoff/pending``.
+found in run 59, and it stood in ``signoff/pending``. Run 61 found it, a
+register request left from power-up that the ``clk`` side performed, and
+fixed it in the grade (Vilaine-IQ runs, the register port from power-up).
 
 
 What failed or went unchecked
