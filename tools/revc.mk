@@ -23,12 +23,13 @@ $(REVC_SOURCE)/design.json: $(REVC_STAMPS)/source
 # synthesis of the copy, with the grade's top settings (GRADE=1g)
 revc_RTL = $(patsubst $(GRADE_TOP_RTL_ROOT)rtl/%,$(REVC_SOURCE)/rtl/%,$(top_RTL))
 REVC_NETLIST = $(REVC_DIR)/synth/viq_top.v
-REVC_SYNTH_WORDS = top $(top_TOP) out $(REVC_DIR)/synth sdc $(top_SDC) threads $(THREADS) \
+REVC_LIKE = $(top_DIR)/synth/$(top_TOP).choices
+REVC_SYNTH_WORDS = top $(top_TOP) out $(REVC_DIR)/synth sdc $(top_SDC) threads $(THREADS) like $(REVC_LIKE) \
   blackboxes "$(top_BOXES)" macro_libs "$(top_MACRO_LIBS)" dont_use "$(VIQ_DONT_USE)" libs "$(SLOW_LIBS)" rtl "$(revc_RTL)"
 
-$(REVC_STAMPS)/synth: FORCE | $(REVC_SOURCE)/design.json
+$(REVC_STAMPS)/synth: FORCE | $(REVC_SOURCE)/design.json $(top_NETLIST)
 	@test "$(GRADE)" = 1g || { echo "revision C is built at the 1 GHz grade: GRADE=1g"; exit 1; }
-	$(call content_stamp,$(revc_RTL) $(top_SDC) $(wildcard constraints/$(top_TOP)_*.sdc) $(SHARED_SDC) \
+	$(call content_stamp,$(REVC_LIKE) $(revc_RTL) $(top_SDC) $(wildcard constraints/$(top_TOP)_*.sdc) $(SHARED_SDC) \
 	  tools/synth.tcl flow/common/asap7.mk $(SLOW_LIBS) $(top_MACRO_LIBS),$(GATESYN) --version; echo '$(REVC_SYNTH_WORDS)'; $(GRADE_STAMP))
 
 $(REVC_NETLIST): $(REVC_STAMPS)/synth

@@ -39,9 +39,16 @@ set_clock_gating -min_bits 4
 # constraints
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
-synthesize -stages $out/stages
+# a revision is built like its base, so that the logic it leaves alone keeps
+# the base's operators and the equivalence check pairs them
+set like {}
+if {[dict exists $options like]} {
+  set like [list -like [dict get $options like]]
+}
+synthesize -stages $out/stages {*}$like
 write_hints $out/hints
 write_netlist $out/$top.v
+report_choices > $out/$top.choices
 
 # reports
 report_results > $out/$top.results.rpt
