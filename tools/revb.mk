@@ -129,10 +129,11 @@ revb-run:
 
 # The 1 GHz grade's sources: revision B's copy with the register port's reset
 # guard (Vilaine-IQ interface, Resets), which the 850 MHz grade and revision
-# B do not carry. The slice's sources are the same in both copies.
+# B do not carry, and the bench's check of the first access after reg_rst_n.
+# The slice's sources are the same in both copies.
 GRADE_1G_DIR = $(BUILD_DIR)/grade_1g
 GRADE_1G_SOURCE = $(GRADE_1G_DIR)/source
-GRADE_1G_PATCHES = eco/grade_1g_rtl.patch eco/grade_1g_design.patch
+GRADE_1G_PATCHES = eco/grade_1g_rtl.patch eco/grade_1g_design.patch eco/grade_1g_bench.patch
 
 $(GRADE_1G_DIR)/stamps/source: FORCE | $(REVB_SOURCE)/design.json
 	$(call content_stamp,$(REVB_STAMPS)/source $(GRADE_1G_PATCHES),true)
