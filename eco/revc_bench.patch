@@ -363,7 +363,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
      reg_write_word(ADDR_WD_COUNT, 32'h20);
      reg_write_word(ADDR_DISP_ENABLE, 32'hFFFF_FF5A);
      read_expect(ADDR_DISP_ENABLE, 32'h5A);
-@@ -2506,6 +2506,635 @@
+@@ -2551,6 +2551,635 @@
      wait_cycles(20);
    endtask
  
@@ -999,7 +999,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
    // run control
  
    function automatic void finish_now();
-@@ -2598,23 +3227,35 @@
+@@ -2643,23 +3272,35 @@
  
      $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
      power_up();
