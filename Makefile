@@ -12,6 +12,8 @@ export FLOW_HOME
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# --release for the release's own run
+SIGNOFF_FLAGS ?=
 OUT = $(BUILD_DIR)/signoff
 
 .PHONY: help bench early ci signoff
@@ -91,22 +93,22 @@ signoff:
 	exit $$status
 
 signoff-slice:
-	$(SIGNOFF) run signoff/viq_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/viq_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/viq_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/viq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-revb:
-	$(SIGNOFF) run signoff/viq_top_revb.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/viq_top_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-slice-1g:
-	$(SIGNOFF) run signoff/viq_slice_1g.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/viq_slice_1g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-1g:
-	$(SIGNOFF) run signoff/viq_top_1g.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/viq_top_1g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-revc:
-	$(SIGNOFF) run signoff/viq_top_1g_revc.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/viq_top_1g_revc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 top-layout:
 	$(MAKE) top-gds top-bumps top-picture
