@@ -241,8 +241,8 @@ S2   Kinds 6 and 7 in one cycle rank kind 6    high     The mask acts on the kin
      first, so a mask on the logged kind drops          the error flag and the count, but not on the record, and one 6 and 7 in one cycle under ``report_only``)
      kind 7 with no flush. Setting                      sampled ``report_only`` serves all of them. A register whose and ``test=wakeups,report_only`` (kind 6 alone
      ``ERR_KINDS`` bit 6 alone by widening the          load condition changes under a shared, folded gate is made   with an empty log); ``viq_top_1g_revc`` sign-
-     enable of the clock gate that the log,             again on a spare flop with its own hold mux.                 off ``equiv``, with the project's own
-     count and record share also loads the log                                                                       equivalence run for the count's sum bits
+     enable of the clock gate that the log,             again on a spare flop with its own hold mux.                 off ``equiv``
+     count and record share also loads the log
      and count from their unmasked D.
 S3   ``report_only`` on an unstitched spare    medium   Spare flops are scan flops that the stitchers skip by name   ``scripts/scan_shift.sh`` through all 19
      flop loads an uncontrolled value during            in the base. An ECO stitches each used spare into the        chains on revision C

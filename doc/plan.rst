@@ -735,7 +735,10 @@ check would see a renamed cell as one removed and one added.
 ================ =================================================================================
 step             what is done
 ================ =================================================================================
-synthesis        the patched copy is synthesized, and its netlist is the reference for equivalence
+synthesis        the patched copy is synthesized with the operator choices that the base top's
+                 synthesis recorded, so that logic the change leaves alone (the error count's
+                 adder tree) keeps the base's structure; its netlist is the reference for
+                 equivalence
 mapping          the changed cone is mapped by hand onto spare cells in the islands nearest its
                  loads; ``report_only``, ``deferred`` and ``watchdog_deferred`` become spare
                  flops with their own hold mux

@@ -158,29 +158,39 @@ worst of u_flush               +46.6 ps   +46.7 ps
 Equivalence
 -----------
 
-Sign-off's ``equiv`` proves every register and output of try 3 against
-revision C's resynthesized netlist but ``u_error.error_number[1]`` to
-``[5]``, which it leaves undecided::
+In runs 60 and 61, sign-off's ``equiv`` proved every register and output
+against revision C's resynthesized netlist but ``u_error.error_number[1]``
+to ``[5]``, which it left undecided::
 
     ERROR equiv  5 of 6 items passed, 214 s
       error registers: 5 of 2249 registers' next states are undecided:
       u_error.error_number[1], u_error.error_number[2], ...
 
-These are the sum bits of the 55-source error count. The ECO keeps the
-base's adder tree, and revision C's resynthesis builds another: both use 41
-full adders, but the sources meet in other groups. The project's own
-equivalence run (``make revc-eqcheck GRADE=1g``) proves the routed netlist
-equal to revision C's RTL, with both clocks and the slices as boxes::
+These are the sum bits of the 55-source error count, whose function
+revision C does not change. The ECO keeps the base's adder tree, and the
+resynthesis of revision C built another: both use 41 full adders, but the
+sources meet in other groups, and two unlike trees of that size are beyond
+the proof. The points stood in ``signoff/pending`` with a 'tool:' reason,
+which was wrong: the check could serve, and the netlist was at fault.
 
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-    of mode replace, with registers free (not paired one to one), ...
+Run 62 synthesizes revision C with the operator choices that the grade's
+top synthesis recorded (``tools/README.rst``), so that operators the change
+leaves alone are built as in the base. 17 of the 18 operators follow the
+base's, the count's sum among them. The grade's top and slice netlists
+written with the recorded choices are equal to the earlier ones byte for
+byte, and the ECO on the new reference gave the same DEF. ``equiv`` then
+proves every point::
 
-and on the base's routed netlist against the same RTL it fails::
+    PASS  equiv        6 of 6 items passed, 29 s
+            note: compared only with scan_en = 0
+
+The 'tool:' row is removed. The project's own equivalence run (``make
+revc-eqcheck GRADE=1g``) proves the routed netlist equal to revision C's
+RTL, with both clocks and the slices as boxes, and fails on the base's
+routed netlist against the same RTL::
 
     diagnosis: registers without partner (no port rests on them): candidate spare_00_flop_1, ...
     Verdict: NOT-EQUIVALENT (exit 1)
-
-The undecided points stand in ``signoff/pending`` with a 'tool:' reason.
 
 
 Layers
@@ -224,7 +234,8 @@ reset).
 What failed or went unchecked
 -----------------------------
 
-* Sign-off ``equiv`` on the count's sum bits, above.
+* Sign-off ``equiv`` on the count's sum bits in runs 60 and 61, closed in
+  run 62 (above).
 * ``test=chains,report_meet`` first placed the write of ``report_only``
   two cycles early against the lost wakeup; it was brought to the
   interface's wording, under which the RTL defers a report raised from the
