@@ -588,14 +588,15 @@ item                                    1 GHz grade                             
 ``WD_COUNT`` bit 8                      reads zero, writes ignored              ``report_only``, reset 0
 the top's layout                        routed base with spares                 the base's layers, with new wiring on
                                                                                 the spares
-the top's views                         ``build/handoff/views/viq_top_1g``      ``build/revc_1g``
+the top's views                         ``build/handoff/views/viq_top_1g``      ``build/handoff/views/viq_top_1g_revc``
 slice views                             ``build/handoff/views/viq_slice_1g``    the same
 sign-off configurations                 ``viq_top_1g``, ``viq_slice_1g``        ``viq_top_1g_revc``, ``viq_slice_1g``
 ======================================= ======================================= =======================================
 
-Take revision C's top from ``build/revc_1g``: its DEF, GDS and netlist, and
-the SPEF of each corner and the SDC of both modes from its own sign-off run.
-Take the slices' views from the grade's base. The design inside is still
+``make handoff-1g`` writes revision C's top views beside the base's: its
+DEF, GDS, netlist and database, the SPEF of each corner from its own
+sign-off run, and the SDC of both modes. Take the slices' views from the
+grade's base. The design inside is still
 ``viq_top``, and the function at the ports is revision B's while
 ``report_only`` is 0 and no lost wakeup is deferred (Vilaine-IQ interface,
 Report-only lost-wakeup check). The scan ports stay, but a chain that takes a
