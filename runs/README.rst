@@ -79,7 +79,23 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 61  top_1g     \-      sign-off, aim 0.85      +6.8    0      +22.0 / +10.0  27       0     3,193     reset_guard_1g.rst
 61  top_1g_c   \-      revision C, no buffer   +5.9    0      +11.0 / +1.1   \-       0     3,193     revc_eco.rst
 61  top_1g_c   \-      revision C, buffered    +5.9    0      +21.9 / +9.6   \-       0     3,193     revc_eco.rst
+62  top_1g_c   62f9537 like base, --release +5.9    0      +21.9 / +9.6   \-       0     3,193     revc_eco.rst
+63  viq_slice  62f9537 release 1.4, PASS    +34.3   0      +11.2 (FF)     4        0     2,501     revc_eco.rst
+63  viq_top    62f9537 release 1.4, PASS    +70.0   0      +9.3 (FF)      391      0     3,107     revc_eco.rst
+63  viq_top_r  62f9537 release 1.4, PASS    +69.8   0      +8.9 (FF)      287      0     3,114     revc_eco.rst
+63  slice_1g   62f9537 release 1.4, PASS    +5.4    0      +9.6 (FF)      1        0     2,681     revc_eco.rst
+63  top_1g     62f9537 release 1.4, PASS    +6.8    0      +10.0 (FF)     27       0     3,193     revc_eco.rst
+63  top_1g_c   62f9537 release 1.4, PASS    +5.9    0      +9.6 (FF)      \-       0     3,193     revc_eco.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
+
+Run 62 is revision C synthesized again with the grade's recorded operator
+choices, signed off with ``--release`` on the working build at 62f9537
+(``viq_slice_1g`` and ``viq_top`` too, both PASS). Run 63 is the clean
+checkout of 62f9537, built and signed off with ``make signoff
+SIGNOFF_FLAGS=--release``: release 1.4. Its overflow figures come from its
+own global-route logs (the 1 GHz top's 27 is 22 at the end), but revision
+B's 287, which is run 48's route of the final database anew (``make
+revb-overflow``), not run in run 63.
 
 Run 61 is the 1 GHz base on the netlist with the register port's reset
 guard, laid out and signed off again with revision C made on it, on the

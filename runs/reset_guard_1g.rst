@@ -209,8 +209,10 @@ What failed or went unchecked
   its cost in cells and power is in the table above.
 * Sign-off's mutants leave a new survivor at both 1 GHz tops: ``scan_mode``
   inverted in ``u_port_reset``'s bypass, so that ``reg_rst_n`` acts without
-  its synchronizer. The bench does not tell it apart; why was not analysed,
-  and no test was added.
+  its synchronizer. The model samples ``reg_ack`` on falling edges only, so
+  an acknowledge one ``reg_clk`` edge early passed. Run 62 added a check of
+  the first access after ``reg_rst_n`` to the grade's bench, which kills it
+  (Vilaine-IQ runs, revision C).
 * A first attempt to try placements in a copy of the build through links to
   the working build's source folders rewrote their stamps (the paths
   differed); the source folders kept their dates and content, and the

@@ -8,7 +8,50 @@ the 1 GHz base's routed top (Vilaine-IQ runs, spare cells), by
 three ECO attempts of run 60 on the working build, at the commits from
 be850b0 to 8ca9a27, and run 61, the ECO made again on the new base of
 release 1.4 (Vilaine-IQ runs, the register port from power-up), at the
-commits from b905c37 to b58f60f. The sections after the first are run 60's.
+commits from b905c37 to b58f60f, and runs 62 and 63, which close its
+equivalence and make release 1.4 (commits 5cf09c7 to 62f9537). The sections
+after the first two are run 60's, but for Equivalence.
+
+
+Runs 62 and 63, release 1.4
+---------------------------
+
+Run 62 synthesizes revision C with the operator choices of the grade's top
+synthesis (Equivalence, below), and the ECO on it gives run 61's DEF. The
+grade's bench gained a check of the first register access after
+``reg_rst_n`` (``eco/grade_1g_bench.patch``): in ``test=resets`` a read or
+write is requested right after ``reg_rst_n`` rises, alone and with
+``rst_n``, in mid-traffic, and ``reg_ack`` must stay low through the fifth
+rising edge of ``reg_clk`` (Vilaine-IQ interface, Resets). It kills the
+mutant that inverts ``scan_mode`` in the bypass of ``u_port_reset``, which
+had survived run 61: a copy of the grade's sources with that mutation fails
+it with ``reg_ack`` high after the fifth edge, and sign-off's mutants now
+catch 29 of 30 at both 1 GHz tops. The model missed it because it samples
+``reg_ack`` on falling edges only. Revision C's sign-off with ``--release``
+on the working build::
+
+    PASS  frozen       9 of 9 items passed, 100 s
+    PASS  equiv        6 of 6 items passed, 785 s
+    PASS  mutants      2 of 2 items passed, 3402 s
+    SIGNOFF PASS viq_top_1g_revc: 32 passed; not applicable: antenna, faults
+
+Run 63, a clean checkout of 62f9537 built with ``make signoff
+SIGNOFF_FLAGS=--release``, gave the same verdict at all six configurations::
+
+    SIGNOFF PASS viq_slice_1g: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS viq_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS viq_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS viq_top_revb: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS viq_top_1g: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS viq_top_1g_revc: 32 passed; not applicable: antenna, faults
+
+Every project script passed on the 1 GHz grade and revision C, and on the
+850 MHz grade and revision B all but ``scripts/regport_powerup.sh``
+(``signoff/pending``, ``regport_powerup_850``). Revision C's figures are run
+61's: setup +5.9 ps, hold +9.6 ps (FF), 0 cells added, removed, resized or
+moved, 105 nets rerouted, line coverage 100%, branch coverage 99.5% and 29
+of 30 mutants caught. The survivor is revision B's
+``u_scrub.turn[2]`` in reset (``signoff/pending``, ``mutant_top_7``).
 
 
 Run 61, on the new base
@@ -54,7 +97,8 @@ rerouted by sign-off's count, and 0 cells added, removed, resized or moved.
 (the 'tool:' row stands). The bench of revision C on the grade's copy passed
 with line coverage 100% and branch coverage 99.5%, and 28 of 30 mutants
 were caught: the survivors are revision B's ``u_scrub.turn[2]`` in reset and
-``scan_mode`` inverted in ``u_port_reset``'s bypass, which has no test.
+``scan_mode`` inverted in ``u_port_reset``'s bypass, which had no test
+until run 62.
 
 
 
