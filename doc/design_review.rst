@@ -264,3 +264,58 @@ S5   The top closes at +4.7 ps. An x1 non-SLVT medium   The base keeps the ECO m
      tree adds load and skew against +9.8 ps            built, so the tree builder balances them, and take their
      of hold.                                           load condition from a spare hold mux.
 ==== ========================================= ======== ============================================================ ==============================================
+
+
+Review of revision D
+--------------------
+
+Revision D (the register port's reset guard, made as an ECO of revision B)
+was reviewed against the requirements and the whole plan, with power-up,
+each reset alone, scan, the ECO and the budgets worked through the plan's
+revision D section. Five faults were found, all accepted and fixed in that
+section. The review's worked cases for D2 to D5 stop short, and their rows
+give the failing case as the plan's text showed it. The release run that
+covers these rows has not been made yet.
+
+==== ========================================= ======== ============================================================ ==============================================
+item failing case                              severity fix                                                          covered by
+==== ========================================= ======== ============================================================ ==============================================
+D1   The plan clocks the two new flops from    medium   Both flops join the ungated ``clk`` net of the existing      ``scripts/regport_powerup.sh`` on revision D;
+     the nearest leaf, and the west side's              request synchronizer ``u_regport.u_request_sync``            ``test=resets`` (an access in the first cycle
+     leaves include the register file's and             (``clknet_leaf_4_clk_tap0_out``), never a leaf behind a      after each reset) on revision D's netlist in
+     the error log's gated branches. With both          clock gate. The ECO script stops unless that net reaches the sign-off's gate-level run; ``viq_top_revd``
+     resets low and ``rst_n`` released first,           ``clk`` port through buffers alone.                          sign-off ``equiv``
+     the gate closes after reset with no write
+     pending. When ``reg_rst_n`` ends, the
+     guard's flops get no edge and read reset,
+     so no access starts, no strobe opens the
+     gate, and ``reg_ack`` never rises.
+D2   Revision D's RTL is to equal the 1 GHz    medium   Revision D has its own copy, ``build/revd/source``, which    the clean-checkout ``make signoff``; the diff
+     grade's copy, which invites building it            make builds from revision B's copy with the guard's patches  of the two copies in the ECO record
+     from ``build/grade_1g/source``. A clean            and no 1 GHz dependency. The equality with the grade's RTL   (``runs/revd_eco.rst``)
+     850 MHz build would then need a 1 GHz              is shown by a diff in the record.
+     target, and a later patch of the grade
+     alone would change the 850 MHz hand-off's
+     function unseen.
+D3   Release 1.1's top and revision B keep the medium   ``make signoff`` still builds, signs off and checks both,    the release run's log; the ``signoff/pending``
+     fault by design, so the power-up script            and prints and records the power-up script's failure on      row ``regport_powerup_850``
+     fails on them in every run, and a release          them, which stays listed in ``signoff/pending`` naming both.
+     defined as every project script passing            Its exit status rests on sign-off of all seven
+     under one ``make signoff`` can never be            configurations and on every project script of the hand-off
+     met.                                               configurations (``viq_slice``, ``viq_top_revd``,
+                                                        ``viq_slice_1g``, ``viq_top_1g_revc``).
+D4   The ceiling was taken from revision B's:  low      The ceiling is revision B's 22,002 placed and routed cells   ``viq_top_revd`` sign-off ``size`` and
+     22,120 plus 20 gives 22,140, which leaves          plus the ECO's 20: 22,022.                                   ``frozen`` (``placed_cells`` at most 22,022,
+     138 cells of room over revision B's                                                                             ``cells_added`` at most 20, ``cells_moved`` 0)
+     22,002, far more than a guard of two
+     flops and a gate needs.
+D5   Revision B's method copies a changed      low      Every cell that the cone copy adds, replaces or sweeps is    ``viq_top_revd`` sign-off ``frozen``; the ECO
+     register's whole fan-in cone from the new          listed under ``except`` in the ``[frozen]`` table of         record (``runs/revd_eco.rst``)
+     netlist and sweeps dead cells, so more             ``signoff/viq_top_revd.toml`` with its reason, and removed
+     than one gate of the ``access`` cone can           and resized cells are counted in the ECO record.
+     be replaced. An ``except`` list of the
+     new cells and the one changed gate would
+     then fail ``frozen`` or hide the count.
+==== ========================================= ======== ============================================================ ==============================================
+
+Found sound: the guard's logic itself.

@@ -263,14 +263,16 @@ reset          domain       minimum length        func                          
 ``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles  bounded to 10 ns, no hold check       4.5 ns on ``reg_clk``
 ============== ============ ===================== ===================================== ======================
 
-Order of release. The 1 GHz grade (and revision C on it) takes no register
-access while the ``reg_clk`` side is in reset (Vilaine-IQ interface, Resets),
-so the two resets may be released in any order. The 850 MHz grade and
-revision B lack that guard: from power-up, a ``clk`` side that leaves reset
-before ``reg_clk`` has had a rising edge with ``reg_rst_n`` low can perform
-a register write of random content left in the ``reg_clk`` side's request
-register. There, apply ``reg_rst_n`` with ``reg_clk`` running for at least
-one rising edge before ``rst_n`` is released.
+Order of release. Revision D, the 850 MHz hand-off, and the 1 GHz grade
+(with revision C on it) take no register access while the ``reg_clk`` side
+is in reset (Vilaine-IQ interface, Resets), so the two resets may be
+released in any order. Release 1.1's top and revision B lack that guard:
+from power-up, a ``clk`` side that leaves reset before ``reg_clk`` has had a
+rising edge with ``reg_rst_n`` low can perform a register write of random
+content left in the ``reg_clk`` side's request register. There, apply
+``reg_rst_n`` with ``reg_clk`` running for at least one rising edge before
+``rst_n`` is released. This order applies to those two only, and revision D
+supersedes both at 850 MHz.
 
 In ``scan_mode`` both synchronizers are bypassed and the tester drives the
 resets as clocked inputs. Their removal checks in ``shift`` are met by delay
@@ -460,19 +462,19 @@ the top's logic is densest.
 Hand-off
 --------
 
-``make handoff`` copies the hand-off of both levels, of revision B's top and
-of the 1 GHz grade's two levels (``viq_slice_1g``, ``viq_top_1g``) from the
-finished layouts of the sign-off run into ``build/handoff/views/``,
-one folder for each, with a manifest that lists every file with its size and
-checksum, the commit, and the layouts it came from. It never rebuilds a
-layout, so ``make signoff`` comes first.
+``make handoff`` copies the hand-off of both levels, of revision B's and
+revision D's tops and of the 1 GHz grade's two levels (``viq_slice_1g``,
+``viq_top_1g``) from the finished layouts of the sign-off run into
+``build/handoff/views/``, one folder for each, with a manifest that lists
+every file with its size and checksum, the commit, and the layouts it came
+from. It never rebuilds a layout, so ``make signoff`` comes first.
 
 =============================== ======================================== ==========================================
 item                            level                                    corners or modes
 =============================== ======================================== ==========================================
 routed database                 ``viq_top``, ``viq_top_revb``,
-                                ``viq_top_1g``, ``viq_slice``,
-                                ``viq_slice_1g``
+                                ``viq_top_revd``, ``viq_top_1g``,
+                                ``viq_slice``, ``viq_slice_1g``
 GDS                             each top with its slices merged in,
                                 each slice
 DEF                             each top, each slice
@@ -483,7 +485,7 @@ SPEF                            each top and slice, the sign-off         slow (S
 SDC                             each top and slice                       ``func``, ``shift``
 abstract (LEF)                  ``viq_slice``, ``viq_slice_1g``
 timing views (Liberty)          ``viq_slice``, ``viq_slice_1g``          slow, typical, fast
-manifest                        all five
+manifest                        all six
 =============================== ======================================== ==========================================
 
 Each SPEF is the one that the sign-off run extracted and judged the level's
@@ -498,7 +500,8 @@ hand.
 Revision B
 ----------
 
-Revision B is the hand-off revision. It adds the read-only register
+Revision B was the 850 MHz hand-off until revision D, which is made on it
+and supersedes it (Revision D below). It adds the read-only register
 ``ERR_KINDS`` at 0x07 (Vilaine-IQ interface, Error kinds record) and
 changes nothing else that integration sees: the ports, the pins and their
 order, the outline, the slices and their views, the bumps and the power
@@ -517,7 +520,7 @@ views to take                           ``build/handoff/views/viq_top``         
 slice views                             ``build/handoff/views/viq_slice``       the same
 ======================================= ======================================= =======================================
 
-Take the top's views from ``viq_top_revb``: its GDS, DEF, netlist, SPEF of
+Revision B's top views are in ``viq_top_revb``: its GDS, DEF, netlist, SPEF of
 each corner and the SDC of both modes are written from revision B's routed
 database and its own sign-off run, by the same scripts as release 1.1's. The
 file names carry ``viq_top_revb``, but the design inside is still
@@ -604,12 +607,54 @@ used spare flop grows by one bit for each, and its inversion changes with an
 odd count, so test patterns must come from revision C's netlist.
 
 
+Revision D
+----------
+
+Revision D is the 850 MHz hand-off. It is revision B with the 1 GHz
+grade's register-port reset guard (Vilaine-IQ plan, Revision D), made as an
+ECO on revision B's routed top, and with it the two resets may be released
+in any order. Nothing else that integration sees changes: the ports, the
+pins and their order, the outline, the bumps and the power grid are
+revision B's, and every start cell of revision B's top must stand where it
+stood, which sign-off's ``frozen`` check holds. The slices and their views
+are release 1.0's.
+
+======================================= ======================================= =======================================
+item                                    revision B                              revision D
+======================================= ======================================= =======================================
+register request left from power-up     performed if ``rst_n`` is released      never performed
+                                        first
+the top's placed and routed cells       22,002                                  22,005 expected (4 added, 1 removed)
+the top's flops                         2,246                                   2,248 expected (2 plain flops on the
+                                                                                ungated ``clk``)
+top scan chains 16, 17 and 18           1,107, 1,093 and 38 bits                the same, same ports
+views to take                           ``build/handoff/views/viq_top_revb``    ``build/handoff/views/viq_top_revd``
+slice views                             ``build/handoff/views/viq_slice``       the same
+sign-off configurations                 ``viq_top_revb``, ``viq_slice``         ``viq_top_revd``, ``viq_slice``
+======================================= ======================================= =======================================
+
+Take the top's views from ``viq_top_revd``, which ``make handoff`` writes
+beside ``viq_slice``'s from revision D's routed database and its own
+sign-off run, by the same scripts as revision B's. The file names carry
+``viq_top_revd``, but the design inside is still ``viq_top``. The
+constraints, the port budgets and the scan and test modes are unchanged.
+The guard brings the ``reg_clk`` side's reset into ``clk`` through two
+more synchronizer flops, which lie on no chain and sit on
+``clknet_leaf_4_clk_tap0_out``, the ungated leaf net that clocks the
+register port's request synchronizer.
+
+
 Open items
 ----------
 
 * Both levels gave SIGNOFF PASS with ``--release`` on run 46's build, and
-  revision B on run 48's. The items below stand open as the project's own rows
-  in ``signoff/pending``.
+  revision B on run 48's. Revision D has not yet been signed off, and the
+  release's clean-checkout run will give its figures. The items below stand
+  open as the project's own rows in ``signoff/pending``.
+* ``scripts/regport_powerup.sh`` fails on release 1.1's top and on revision
+  B, which keep the register port's power-up fault. ``make signoff`` prints
+  and records that failure (``regport_powerup_850``), and its exit status
+  rests on the hand-off configurations.
 * Global routing leaves both levels over the router's reserved capacity
   before detailed routing (run 45): the top by 391 tracks on 330 gcell
   edges, all horizontal and in the middle of the spine between x = 140 and

@@ -103,6 +103,20 @@ ports                                 850 MHz        1 GHz          budget outsi
 ``reg_*`` in and out                  4.5 ns         4.5 ns         input and output delay
 ===================================== ============== ============== ================================
 
+The block is built in the revisions below. A section or register that applies
+to some of them only names them.
+
+=========== ======= ======================================================= ===============================================
+revision    grade   content                                                 made as
+=========== ======= ======================================================= ===============================================
+A           850 MHz release 1.1                                             synthesized and laid out from its RTL
+B           850 MHz revision A plus ``ERR_KINDS`` at 0x07                   an ECO of release 1.1's routed top
+1 GHz grade 1 GHz   revision B, with the register port's reset guard from   revision B's function hardened anew at both
+                    release 1.4                                             levels
+C           1 GHz   the 1 GHz grade plus ``report_only``                    a metal-only ECO of the 1 GHz grade's routed top
+D           850 MHz revision B plus the register port's reset guard         an ECO of revision B's routed top
+=========== ======= ======================================================= ===============================================
+
 
 Dispatch
 --------
@@ -295,15 +309,15 @@ address   name             access reset   fields
 0x04      ``ERR_COUNT``    RO     0       15:0 errors after the first, saturating at 0xFFFF
 0x05      ``INJECT``       RW     0       2:0 kind, 6:4 slice; cleared by hardware when the slice has taken it
 0x06      ``STATUS``       RO     0       0 ``flush_req``, 1 drain under way, 15:8 slice i holds at least one op
-0x07      ``ERR_KINDS``    RO     0       7:1 bit k is set when an error of kind k is taken (revision B only)
+0x07      ``ERR_KINDS``    RO     0       7:1 bit k is set when an error of kind k is taken (not in revision A)
 ========= ================ ====== ======= =====================================================================
 
 Unlisted addresses read as zero and ignore writes, and are acknowledged.
 Release 1.1 (revision A) has no ``ERR_KINDS``: there 0x07 is unlisted, reads
 as zero and ignores writes. Revision B is described under `Error kinds
-record (revision B)`_. Revisions A and B have no ``report_only``, so bit 8 of
-``WD_COUNT`` reads as zero there and a write to it is ignored. Revision C
-is described under `Report-only lost-wakeup check (revision C)`_.
+record (revision B)`_. Revisions A, B and D have no ``report_only``, so bit
+8 of ``WD_COUNT`` reads as zero there and a write to it is ignored. Revision
+C is described under `Report-only lost-wakeup check (revision C)`_.
 Unlisted bits read as zero. In ``ERR_LOG``, the slice and entry fields are
 zero for kinds 1, 2 and 5, and ``rob_id`` is zero for kinds 2 and 5. For kind
 1 the slice field is zero and ``rob_id`` is the op's.
@@ -550,16 +564,16 @@ A reset of one domain alone:
   abandoned one has fallen there, so it cannot take a stale acknowledge.
 * The host must not raise ``reg_req`` while ``reg_rst_n`` is low.
 
-Register port from power-up (1 GHz grade and revision C only): the ``clk``
-side takes no request while the ``reg_clk`` side is in reset, as it sees
-that side's reset synchronizer (its second stage, ahead of the scan bypass)
-through a two-flop synchronizer into ``clk``.
+Register port from power-up (1 GHz grade, revision C and revision D only):
+the ``clk`` side takes no request while the ``reg_clk`` side is in reset, as
+it sees that side's reset synchronizer (its second stage, ahead of the scan
+bypass) through a two-flop synchronizer into ``clk``.
 The ``reg_clk`` side clears its request on an edge of ``reg_clk``, so from
 power-up it may hold a request of any content until the first such edge in
 reset. A ``clk`` side that leaves reset before that edge would otherwise
 perform it, a write to any register. The guard adds no latency to an access:
 the ``reg_clk`` side leaves reset at least one ``reg_clk`` cycle before it
-can send a request. The 850 MHz grade and revision B do not have the guard.
+can send a request. Revisions A and B do not have the guard.
 
 
 Test

@@ -243,9 +243,10 @@ the scan bypass, so that shift never feeds the port's reset into ``clk``)
 into ``clk`` through one more two-flop synchronizer, and the ``clk`` side
 starts no access while it reads that side as in reset. It costs two flops and
 a gate and no latency, since the ``reg_clk`` side leaves reset a cycle of its
-own before it can send a request. The 850 MHz grade and revision B keep
-release 1.2's logic; their integration note gives the order of release that
-avoids the fault.
+own before it can send a request. Revision D brings the same guard to the
+850 MHz grade (Revision D below). Release 1.1's top and revision B keep
+release 1.2's logic, and the integration notes give the order of release
+that avoids the fault there.
 
 
 Test
@@ -772,3 +773,161 @@ timing           setup at least 0 and hold at least +5.0 ps at SS and FF, in fla
 scan shift       all 19 chains shift intact on revision C's netlist
 own scripts      the four-state and random-start simulations on revision C's copy of the sources
 ================ ===================================================================================
+
+
+Revision D
+----------
+
+Revision D is revision B with the 1 GHz grade's register-port reset guard
+(Resets above) and no other change. It is made as an ECO on revision B's
+routed top and replaces revision B as the 850 MHz grade's hand-off. The
+slices are release 1.0's, and their databases and views are reused. Release
+1.1's top, revision B and both 1 GHz configurations keep their sources and
+scripts, and their netlists and DEFs must come out byte for byte as in
+release 1.4.
+
+The request register of the ``reg_clk`` side has a synchronous reset on
+``reg_clk``, so from power-up it holds a random value until the first
+``reg_clk`` edge in reset. A ``clk`` side released before that edge sees the
+request through ``u_regport.u_request_sync`` and performs an access with a
+random address and random data. No port may accept a transfer while the
+logic behind it is in reset, and release 1.1's top and revision B break that
+rule at power-up.
+
+The guard takes the second stage of ``u_port_reset``, the ``reg_clk`` side's
+reset synchronizer, ahead of the scan bypass and brings it into ``clk``
+through the two-flop synchronizer ``u_regport.u_port_sync``. The ``clk`` side
+starts no access while it reads that side as in reset. An access already
+under way when ``reg_rst_n`` falls completes or is abandoned as Vilaine-IQ
+interface, Resets, states. Both new flops are non-scan, as every synchronizer
+stage is, and the chains and their ports do not change. The configuration
+declares the crossing as the 1 GHz grade's does.
+
+Sources and synthesis
+~~~~~~~~~~~~~~~~~~~~~
+
+``make revd-layout`` runs the whole stage. Its copy of the sources,
+``build/revd/source``, is made from revision B's copy (``build/revb/source``)
+with ``eco/grade_1g_rtl.patch`` and ``eco/grade_1g_bench.patch``, the same
+files that the 1 GHz grade applies, and ``eco/revd_design.patch``, which
+changes only the design file's paths. No 1 GHz target or folder is needed,
+and a later change to the 1 GHz grade alone cannot alter the 850 MHz
+hand-off.
+The copy's ``rtl/``, ``tb/`` and ``model/`` equal those of the 1 GHz grade's
+copy (``diff -r`` finds no difference), and its ``design.json`` differs only
+in its paths. The locked testbench in the checkout is not edited.
+
+The copy is synthesized with the top's settings on the operator choices that
+revision B's synthesis recorded, and all 18 operators follow them, so that
+logic which the guard leaves alone keeps revision B's structure.
+
+============= ====== =========
+synthesis     cells  registers
+============= ====== =========
+revision B    14,934 2,246
+revision D    14,830 2,248
+============= ====== =========
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+The cone is taken by ``flow/viq_top/eco_cone_routed.py`` against revision
+B's routed netlist rather than its synthesized one, because the cells of the
+routed netlist are those of the start database. Three differences from
+synthesis are read through: a scan flop counts as the plain flop that it
+replaced, a clock gate that the tree resized counts as the gate that
+synthesis gave, and scan outputs, which the layout's scan insertion drives,
+are not compared. The comparison finds two new registers and one changed
+register input, the D of ``u_regport.access``.
+
+================================== ========== ======= ===========================================================
+cell                               type       change  use
+================================== ========== ======= ===========================================================
+``u_regport.u_port_sync.u_first``  DFFHQNx1   added   first stage of the guard's synchronizer
+``u_regport.u_port_sync.u_second`` DFFHQNx1   added   second stage
+``revd_cell_0``                    AND3x1     added   new D logic of ``u_regport.access``
+``revd_cell_1``                    INVx1      added   on the output of ``u_port_reset.u_second``, into
+                                                      ``u_port_sync.u_first``
+``_25632_``                                   removed old D gate of ``access``, left without its only load
+================================== ========== ======= ===========================================================
+
+``flow/viq_top/eco_revd.tcl`` and ``flow/viq_top/eco_revd_repair.tcl`` then
+work on a copy of revision B's routed database:
+
+============================ ===============================================================================
+step                         what is done
+============================ ===============================================================================
+copy                         the four cells are created, the D of ``access`` is moved to ``revd_cell_0``,
+                             and ``_25632_`` is removed
+place                        the flops start beside ``u_regport.u_request_sync``, and the new cells are
+                             legalized with every start cell locked
+clock                        both flops join ``clknet_leaf_4_clk_tap0_out``, the net that clocks
+                             ``u_regport.u_request_sync``; the script stops unless that net reaches the
+                             ``clk`` port through buffers alone
+scan                         none, the chains keep their flops and ports
+route                        the nets of the new cells and the nets that lost or gained a pin are routed
+                             again, incrementally
+repair (``eco_revd_repair``) setup and hold from extracted wires, with start cells held at their size; hold
+                             repair runs only if an end falls below the 8 ps margin
+final                        fill, the final report, GDS and views, as for revision B
+============================ ===============================================================================
+
+The guard's flops must never sit behind a clock gate. The register file's
+and the error log's gated branches can stay shut after ``rst_n`` ends with no
+write pending, and the guard would then read the ``reg_clk`` side as in reset
+for ever, so that no access starts and ``reg_ack`` never rises. For this
+reason the ECO joins the ungated net of the existing request synchronizer
+and does not take the nearest leaf.
+
+In the stage's run no start cell moved and 9 nets were routed again. The
+worst hold, 10.5 ps at the fast corner, cleared the 8 ps margin, so no repair
+cell was added (Vilaine-IQ runs, revision D).
+
+Cell count
+~~~~~~~~~~
+
+The plan allows the ECO at most 20 added cells. The ceiling of revision D's
+top is therefore revision B's 22,002 placed and routed cells plus 20, which
+gives 22,022. Revision B's own ceiling of 22,120 plus 20 would leave 138
+cells of room, far more than a guard of two flops and two gates needs.
+
+================================== ======
+item                               cells
+================================== ======
+revision B, placed and routed      22,002
+added by the ECO                   4
+removed by the ECO                 1
+revision D, expected               22,005
+ceiling                            22,022
+================================== ======
+
+Sign-off's size check gives the placed count, and the run record states it.
+
+Sign-off
+~~~~~~~~
+
+The configuration ``viq_top_revd`` includes the locked
+``viq_top.limits.toml`` and names the copy's design and bench. Its
+``[frozen]`` table against revision B's routed top keeps ports, pins, pin
+order, outline, placement and clock tree. Every cell that the cone copy adds,
+replaces or sweeps from the fan-in of ``access`` is listed under ``except``
+with its reason, and every removed or resized cell is counted in the ECO
+record. The goals are ``placed_cells`` at most 22,022, ``cells_added`` at
+most 20 and ``cells_moved`` 0.
+
+Revision D must meet every target that revision B meets, measured the same
+way: setup at least +30 ps, hold at least +5.0 ps at SS and FF and in flat
+timing, boundary register skew at most 30 ps, the SLVT share, idle and
+partial power, the top's own full-load power at least 10% below release
+1.0's 13.389 mW, the static drop, every chain shifted intact, and the
+four-state and random-start runs. Every project script must pass on it,
+``scripts/regport_powerup.sh`` included, and equivalence must prove its
+routed netlist equal to its RTL.
+
+``make signoff`` still builds, signs off and checks release 1.1's top and
+revision B. The power-up script fails on both by design, and the run prints
+and records that failure, which stays listed in ``signoff/pending`` naming
+both. Its exit status is decided by sign-off of
+all seven configurations and by the project's scripts on the hand-off
+configurations (``viq_slice``, ``viq_top_revd``, ``viq_slice_1g`` and
+``viq_top_1g_revc``).
