@@ -309,11 +309,12 @@ D4   The ceiling was taken from revision B's:  low      The ceiling is revision 
      138 cells of room over revision B's                                                                             ``cells_added`` at most 20, ``cells_moved`` 0)
      22,002, far more than a guard of two
      flops and a gate needs.
-D5   Revision B's method copies a changed      low      Every cell that the cone copy adds, replaces or sweeps is    ``viq_top_revd`` sign-off ``frozen``; the ECO
+D5   Revision B's method copies a changed      low      Every change that the cone copy makes to a kept item is      ``viq_top_revd`` sign-off ``frozen``; the ECO
      register's whole fan-in cone from the new          listed under ``except`` in the ``[frozen]`` table of         record (``runs/revd_eco.rst``)
-     netlist and sweeps dead cells, so more             ``signoff/viq_top_revd.toml`` with its reason, and removed
-     than one gate of the ``access`` cone can           and resized cells are counted in the ECO record.
-     be replaced. An ``except`` list of the
+     netlist and sweeps dead cells, so more             ``signoff/viq_top_revd.toml`` with its reason (the two new
+     than one gate of the ``access`` cone can           flops and the removed gate). The copied gates change no
+     be replaced. An ``except`` list of the             kept item and are counted in ``cells_added``, and the ECO
+                                                        record lists every added, removed and resized cell.
      new cells and the one changed gate would
      then fail ``frozen`` or hide the count.
 ==== ========================================= ======== ============================================================ ==============================================

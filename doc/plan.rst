@@ -848,7 +848,7 @@ cell                               type       change  use
 ``revd_cell_0``                    AND3x1     added   new D logic of ``u_regport.access``
 ``revd_cell_1``                    INVx1      added   on the output of ``u_port_reset.u_second``, into
                                                       ``u_port_sync.u_first``
-``_25632_``                                   removed old D gate of ``access``, left without its only load
+``_25632_``                        AND2x2     removed old D gate of ``access``, left without its only load
 ================================== ========== ======= ===========================================================
 
 ``flow/viq_top/eco_revd.tcl`` and ``flow/viq_top/eco_revd_repair.tcl`` then
@@ -909,10 +909,13 @@ Sign-off
 The configuration ``viq_top_revd`` includes the locked
 ``viq_top.limits.toml`` and names the copy's design and bench. Its
 ``[frozen]`` table against revision B's routed top keeps ports, pins, pin
-order, outline, placement and clock tree. Every cell that the cone copy adds,
-replaces or sweeps from the fan-in of ``access`` is listed under ``except``
-with its reason, and every removed or resized cell is counted in the ECO
-record. The goals are ``placed_cells`` at most 22,022, ``cells_added`` at
+order, outline, placement and clock tree. Every change that the cone copy
+makes to a kept item is listed under ``except`` with its reason: the two
+flops, which are new sinks of the clock tree, and ``_25632_``, which leaves
+the placement. The two copied gates change no kept item, and sign-off fails
+an ``except`` name that matches no change, so they are counted in
+``cells_added`` instead. The ECO record lists every added, removed and resized
+cell. The goals are ``placed_cells`` at most 22,022, ``cells_added`` at
 most 20 and ``cells_moved`` 0.
 
 Revision D must meet every target that revision B meets, measured the same

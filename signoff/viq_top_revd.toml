@@ -12,8 +12,12 @@ gds = "build/revd/viq_top.gds"
 [frozen]
 start = "build/revb/viq_top_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regport.u_port_sync.u_first", "u_regport.u_port_sync.u_second", "revd_cell_0", "revd_cell_1", "_25632_"]
-reason = "the guard's cone copied from revision D's netlist: the synchronizer flops u_regport.u_port_sync.u_first and u_second are added and join the clk leaf of u_regport.u_request_sync as new sinks; revd_cell_1 (INVx1) is added between u_port_reset.u_second and the first flop; revd_cell_0 (AND3x1) is added as the new logic of u_regport.access and replaces _25632_, the old gate there, which lost its only load and was removed"
+# The two gates that the cone copy adds, revd_cell_0 (AND3x1, the access
+# register's new logic) and revd_cell_1 (INVx1 ahead of the first flop),
+# change no kept item: sign-off counts them in cells_added, and an except
+# name that matches no change fails.
+except = ["u_regport.u_port_sync.u_first", "u_regport.u_port_sync.u_second", "_25632_"]
+reason = "the guard's synchronizer flops u_regport.u_port_sync.u_first and u_second are added and join the clk leaf of u_regport.u_request_sync as new sinks; _25632_, the old gate of u_regport.access, lost its only load to the copied AND3 and was removed"
 
 [[goal]]
 figure = "cells_added"
