@@ -117,3 +117,23 @@ viq_top_revb,setup_slack_ns,0.068132
 viq_top_revb,synth_cells,14934
 viq_top_revb,timed_endpoints,13104
 viq_top_revb,wire_length_um,433915
+viq_top_revd,bench_cross_slice_wakeup_cycles,4
+viq_top_revd,bench_cycles,1584
+viq_top_revd,bench_dispatch_per_cycle,6
+viq_top_revd,bench_issue_per_cycle,6
+viq_top_revd,bench_load_from_ns,259.308
+viq_top_revd,bench_load_to_ns,1729.31
+viq_top_revd,bench_partial_issue_per_cycle,2
+viq_top_revd,cell_area_um2,3114.77
+viq_top_revd,core_area_um2,52825.5
+viq_top_revd,die_area_um2,55460.1
+viq_top_revd,excepted_endpoints,168
+viq_top_revd,exceptions,12
+viq_top_revd,hold_slack_ns,0.008944
+viq_top_revd,max_delays_ns,11.176
+viq_top_revd,period_ns,1.176
+viq_top_revd,power_mw,34.9916
+viq_top_revd,setup_slack_ns,0.069847
+viq_top_revd,synth_cells,14830
+viq_top_revd,timed_endpoints,13108
+viq_top_revd,wire_length_um,434001
