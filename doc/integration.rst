@@ -462,18 +462,19 @@ the top's logic is densest.
 Hand-off
 --------
 
-``make handoff`` copies the hand-off of both levels, of revision B's and
-revision D's tops and of the 1 GHz grade's two levels (``viq_slice_1g``,
-``viq_top_1g``) from the finished layouts of the sign-off run into
-``build/handoff/views/``, one folder for each, with a manifest that lists
-every file with its size and checksum, the commit, and the layouts it came
-from. It never rebuilds a layout, so ``make signoff`` comes first.
+``make handoff`` copies the hand-off of each grade from the finished layouts
+of the sign-off run into ``build/handoff/views/``, one folder for each level:
+``viq_slice`` with revision D's top (``viq_top_revd``) at 850 MHz, and
+``viq_slice_1g`` with revision C's top (``viq_top_1g_revc``) at 1 GHz. A
+manifest lists every file with its size and checksum, the commit, and the
+layouts it came from. ``make handoff-superseded`` writes release 1.1's top
+and revision B in the same way. Neither rebuilds a layout, so ``make
+signoff`` comes first.
 
 =============================== ======================================== ==========================================
 item                            level                                    corners or modes
 =============================== ======================================== ==========================================
-routed database                 ``viq_top``, ``viq_top_revb``,
-                                ``viq_top_revd``, ``viq_top_1g``,
+routed database                 ``viq_top_revd``, ``viq_top_1g_revc``,
                                 ``viq_slice``, ``viq_slice_1g``
 GDS                             each top with its slices merged in,
                                 each slice
@@ -485,7 +486,7 @@ SPEF                            each top and slice, the sign-off         slow (S
 SDC                             each top and slice                       ``func``, ``shift``
 abstract (LEF)                  ``viq_slice``, ``viq_slice_1g``
 timing views (Liberty)          ``viq_slice``, ``viq_slice_1g``          slow, typical, fast
-manifest                        all six
+manifest                        all four
 =============================== ======================================== ==========================================
 
 Each SPEF is the one that the sign-off run extracted and judged the level's
@@ -624,9 +625,9 @@ item                                    revision B                              
 ======================================= ======================================= =======================================
 register request left from power-up     performed if ``rst_n`` is released      never performed
                                         first
-the top's placed and routed cells       22,002                                  22,005 expected (4 added, 1 removed)
-the top's flops                         2,246                                   2,248 expected (2 plain flops on the
-                                                                                ungated ``clk``)
+the top's placed and routed cells       22,002                                  22,005 (4 added, 1 removed)
+the top's flops                         2,246                                   2,248 (2 plain flops on the ungated
+                                                                                ``clk``)
 top scan chains 16, 17 and 18           1,107, 1,093 and 38 bits                the same, same ports
 views to take                           ``build/handoff/views/viq_top_revb``    ``build/handoff/views/viq_top_revd``
 slice views                             ``build/handoff/views/viq_slice``       the same

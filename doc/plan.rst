@@ -897,11 +897,11 @@ item                               cells
 revision B, placed and routed      22,002
 added by the ECO                   4
 removed by the ECO                 1
-revision D, expected               22,005
+revision D, sign-off, run 64       22,005
 ceiling                            22,022
 ================================== ======
 
-Sign-off's size check gives the placed count, and the run record states it.
+Sign-off's size check gave the placed count (Vilaine-IQ runs, revision D).
 
 Sign-off
 ~~~~~~~~
