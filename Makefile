@@ -21,7 +21,7 @@ OUT = $(BUILD_DIR)/signoff
 
 help:
 	@echo "make bench     the testbench on the RTL, through the sign-off command (both levels)"
-	@echo "make ci        what CI runs: bench and mutants of every revision, slice flow to placement with its checks, early sign-off, of both grades"
+	@echo "make ci        what CI runs: bench of every revision and mutants of the hand-off ones, slice flow to placement with its checks, early sign-off, of both grades"
 	@echo "make signoff   every level from a clean build to GDS, then the full sign-off and the project's own scripts"
 	@echo "make handoff   hand-off views of the slices, revision D and the 1 GHz tops from the signed-off layouts, with a manifest, in build/handoff/views"
 	@echo "make grade-1g   the 1 GHz grade's slice and top to GDS and views, in build/slice_1g and build/top_1g"
@@ -34,12 +34,15 @@ bench:
 
 ci-function: ci-function-top ci-function-slice ci-function-revb ci-function-revc ci-function-revd
 
+# Release 1.1's top and revision B are superseded at 850 MHz by revision D:
+# CI runs their bench and coverage, and their mutants run in make signoff's
+# full sign-off alone, to keep CI near 20 minutes.
 ci-function-top:
-	$(SIGNOFF) run signoff/viq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(OUT)/viq_top.function
+	$(SIGNOFF) run signoff/viq_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/viq_top.function
 
-# revision B's bench and mutants on its patched copy
+# revision B's bench on its patched copy
 ci-function-revb: revb-source
-	$(SIGNOFF) run signoff/viq_top_revb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(OUT)/viq_top_revb.function
+	$(SIGNOFF) run signoff/viq_top_revb.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/viq_top_revb.function
 
 # revision C's on its copy, which is patched on top of revision B's
 ci-function-revc: revc-source

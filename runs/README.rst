@@ -79,13 +79,21 @@ run level      commit  stage                   WNS     TNS    hold (SS/FF)   ove
 61  top_1g     \-      sign-off, aim 0.85      +6.8    0      +22.0 / +10.0  27       0     3,193     reset_guard_1g.rst
 61  top_1g_c   \-      revision C, no buffer   +5.9    0      +11.0 / +1.1   \-       0     3,193     revc_eco.rst
 61  top_1g_c   \-      revision C, buffered    +5.9    0      +21.9 / +9.6   \-       0     3,193     revc_eco.rst
-62  top_1g_c   62f9537 like base, --release +5.9    0      +21.9 / +9.6   \-       0     3,193     revc_eco.rst
-63  viq_slice  62f9537 release 1.4, PASS    +34.3   0      +11.2 (FF)     4        0     2,501     revc_eco.rst
-63  viq_top    62f9537 release 1.4, PASS    +70.0   0      +9.3 (FF)      391      0     3,107     revc_eco.rst
-63  viq_top_r  62f9537 release 1.4, PASS    +69.8   0      +8.9 (FF)      287      0     3,114     revc_eco.rst
-63  slice_1g   62f9537 release 1.4, PASS    +5.4    0      +9.6 (FF)      1        0     2,681     revc_eco.rst
-63  top_1g     62f9537 release 1.4, PASS    +6.8    0      +10.0 (FF)     27       0     3,193     revc_eco.rst
-63  top_1g_c   62f9537 release 1.4, PASS    +5.9    0      +9.6 (FF)      \-       0     3,193     revc_eco.rst
+62  top_1g_c   62f9537 like base, --release    +5.9    0      +21.9 / +9.6   \-       0     3,193     revc_eco.rst
+63  viq_slice  62f9537 release 1.4, PASS       +34.3   0      +11.2 (FF)     4        0     2,501     revc_eco.rst
+63  viq_top    62f9537 release 1.4, PASS       +70.0   0      +9.3 (FF)      391      0     3,107     revc_eco.rst
+63  viq_top_r  62f9537 release 1.4, PASS       +69.8   0      +8.9 (FF)      287      0     3,114     revc_eco.rst
+63  slice_1g   62f9537 release 1.4, PASS       +5.4    0      +9.6 (FF)      1        0     2,681     revc_eco.rst
+63  top_1g     62f9537 release 1.4, PASS       +6.8    0      +10.0 (FF)     27       0     3,193     revc_eco.rst
+63  top_1g_c   62f9537 release 1.4, PASS       +5.9    0      +9.6 (FF)      \-       0     3,193     revc_eco.rst
+64  top_revd   6307980 revision D, sign-off    +69.8   0      +25.1 / +8.9   \-       0     3,115     revd_eco.rst
+65  viq_slice  6307980 release 1.5, PASS       +34.3   0      +11.2 (FF)     4        0     2,501     revd_eco.rst
+65  viq_top    6307980 release 1.5, PASS       +70.0   0      +9.3 (FF)      391      0     3,107     revd_eco.rst
+65  viq_top_r  6307980 release 1.5, PASS       +69.8   0      +8.9 (FF)      287      0     3,114     revd_eco.rst
+65  top_revd   6307980 release 1.5, PASS       +69.8   0      +8.9 (FF)      \-       0     3,115     revd_eco.rst
+65  slice_1g   6307980 release 1.5, PASS       +5.4    0      +9.6 (FF)      1        0     2,681     revd_eco.rst
+65  top_1g     6307980 release 1.5, PASS       +6.8    0      +10.0 (FF)     27       0     3,193     revd_eco.rst
+65  top_1g_c   6307980 release 1.5, PASS       +5.9    0      +9.6 (FF)      \-       0     3,193     revd_eco.rst
 === ========== ======= ======================= ======= ====== ============== ======== ===== ========= ======================
 
 Run 62 is revision C synthesized again with the grade's recorded operator
@@ -103,6 +111,15 @@ working build at the commits from ad84740 to the one that recorded it
 (Vilaine-IQ runs, the register port from power-up). Its global-route rows
 are placements tried on copies of the build; the ECO's nine tries are in
 that record.
+
+Run 64 is revision D's ECO and its sign-off on the working build, at the
+commits from 3ed1d00 to 6307980; its full run passed every check but the
+record, whose row it then wrote. Run 65 is the clean checkout of 6307980,
+built and signed off with ``make signoff SIGNOFF_FLAGS=--release``: release
+1.5. ``top_revd`` is ``viq_top_revd``, whose overflow is not given, since
+its ECO routes incrementally and reports none and ``make revd-overflow`` was
+not run. The other rows of run 65 equal run 63's, as do their netlists and
+final DEFs.
 
 Runs 59 and 60 are the 1 GHz base with spare cells and revision C's ECO on
 the working build, at the commits from 6a1b8b3 to 8ca9a27; their records
