@@ -274,8 +274,10 @@ was reviewed against the requirements and the whole plan, with power-up,
 each reset alone, scan, the ECO and the budgets worked through the plan's
 revision D section. Five faults were found, all accepted and fixed in that
 section. The review's worked cases for D2 to D5 stop short, and their rows
-give the failing case as the plan's text showed it. The release run that
-covers these rows has not been made yet.
+give the failing case as the plan's text showed it. Run 65, the clean
+checkout of release 1.5, made the runs that the last column names, and
+every one of them passed or recorded what it was meant to (Vilaine-IQ
+runs, revision D).
 
 ==== ========================================= ======== ============================================================ ==============================================
 item failing case                              severity fix                                                          covered by

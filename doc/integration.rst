@@ -648,10 +648,9 @@ register port's request synchronizer.
 Open items
 ----------
 
-* Both levels gave SIGNOFF PASS with ``--release`` on run 46's build, and
-  revision B on run 48's. Revision D has not yet been signed off, and the
-  release's clean-checkout run will give its figures. The items below stand
-  open as the project's own rows in ``signoff/pending``.
+* Every configuration gave SIGNOFF PASS with ``--release`` in run 65, the
+  clean checkout of release 1.5, revision D among them. The items below
+  stand open as the project's own rows in ``signoff/pending``.
 * ``scripts/regport_powerup.sh`` fails on release 1.1's top and on revision
   B, which keep the register port's power-up fault. ``make signoff`` prints
   and records that failure (``regport_powerup_850``), and its exit status
