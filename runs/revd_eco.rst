@@ -237,6 +237,16 @@ power-up script                               fails               passes        
 equivalence, routed netlist to RTL            PASS                PASS                sign-off ``equiv``; eqcheck (D)
 ============================================= =================== =================== ================================
 
+CI
+--
+
+``.ci/run`` on a clean clone of 6307980 with an empty home folder passed in
+1,303 s, beside run 65's own scripts (load about 11). The mutants of release
+1.1's top and revision B were then moved out of CI into ``make signoff``'s
+full sign-off alone, and on a clean clone of 680c04b, with the machine
+otherwise idle, CI passed in 815 s.
+
+
 Not run
 -------
 
