@@ -234,7 +234,7 @@ mutants caught (>= 85%)                       29 of 30            29 of 30      
 four-state, random-start scripts              pass, pass          pass, pass          own scripts
 power-up script                               fails               passes              ``scripts/regport_powerup.sh``
 ``test=resets``, random starts 1 to 600       fails at 452        600 pass (run 64)   ``scripts/reset_sweep.sh``
-equivalence, routed netlist to RTL            PASS                PASS                sign-off ``equiv``; eqcheck (D)
+equivalence, routed netlist to RTL            PASS                PASS                sign-off ``equiv``; own run (D)
 ============================================= =================== =================== ================================
 
 CI
