@@ -254,5 +254,5 @@ Not run
 run, so revision D has no overflow figure; the ECO's incremental route
 reports none. Revision D was not timed at the 1 GHz grade's period, which
 it does not target. The random-start sweep was run on run 64's sign-off
-bench, not on run 65's, whose sources are the same. No eqcheck run was made
+bench, not on run 65's, whose sources are the same. No own equivalence run was made
 on revision B in this session.
