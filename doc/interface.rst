@@ -129,10 +129,10 @@ Within a group, a lower lane is older. Every op of an earlier group is older
 than every op of a later one.
 
 ``disp_ready`` is low while ``rst_n`` is low, in the cycle after reset ends
-while the scoreboard is set, in every cycle from an error until the flush has
-drained, and whenever a slice has no room. The number of lanes made ready
-depends on the room in the enabled slices. With every slice enabled and ops
-issuing at the rate they are dispatched, all six lanes stay ready.
+while the scoreboard is set, and from the cycle in which ``flush_req`` rises
+until the flush has drained. Lane i is ready only while at least i + 1
+enabled slices have room. With every slice enabled and ops issuing at the
+rate they are dispatched, all six lanes stay ready.
 
 Each accepted op is written into one enabled slice, chosen by the scheduler.
 The slice is not visible before the op issues, except that only slices whose
@@ -143,7 +143,8 @@ the write has completed, because the enables that made a cycle's
 
 The earliest cycle in which an accepted op can appear on ``issue_*`` is the
 fourth after its transfer: an op accepted at the edge ending cycle t can issue
-in cycle t+4.
+in cycle t+4. An accepted op is selectable from cycle t+3 once its sources are
+ready.
 
 
 Readiness
@@ -156,9 +157,10 @@ results. It is set to all ones at reset and at the end of every flush.
 * A valid completion with correct parity sets the bit of its tag.
 
 A valid source is ready once its scoreboard bit is set, counting updates up to
-the op's own transfer, or once a later completion of that tag arrives. A
-source that names the destination of an older op of the same group is not
-ready at dispatch, whatever the scoreboard shows.
+the op's own transfer, but not the clear of its own destination, or once a
+later completion of that tag arrives. A source that names the destination of
+an older op of the same group is not ready at dispatch, whatever the
+scoreboard shows.
 
 An op is issued only when all of its valid sources are ready. The wakeup
 latencies are:
@@ -166,8 +168,9 @@ latencies are:
 * A completion on ``cmpl_*`` in cycle c makes its dependents selectable in
   cycle c+2, so a dependent that wins select issues in cycle c+3.
 * An op with ``single_cycle`` and ``dst_valid`` set that issues in cycle i
-  from slice s makes its dependents already resident in slice s selectable in
-  cycle i, so they can issue in cycle i+1. Dependents in other slices wait for
+  from slice s makes its dependents already resident in slice s (accepted in
+  cycle i-4 or earlier) selectable in cycle i, so they can issue in cycle
+  i+1. Dependents in other slices wait for
   the completion.
 * Under the execution contract below, a dependent in another slice is
   selectable at most four cycles after its producer is selected: producer
@@ -204,7 +207,9 @@ the conservation counters can see it.
 * Every other op completes from 2 to 64 cycles after it leaves ``issue_*``
   (the longest latency, ``MAX_LATENCY`` = 64).
 * Each pipe returns at most one completion per cycle. Completions on several
-  pipes in one cycle are allowed.
+  pipes in one cycle are allowed. A pipe whose single-cycle completions take
+  the cycles in which other ops are due returns those ops in its next free
+  cycles, even past ``MAX_LATENCY``.
 * Completions continue while ``flush_req`` is high and during the drain, for
   every op that left ``issue_*`` before the flush.
 
@@ -226,7 +231,8 @@ These conditions are errors:
 ==== ===================== ==========================================================================
 kind name                  condition
 ==== ===================== ==========================================================================
-1    dispatch parity       an accepted op has a tag field with even parity
+1    dispatch parity       an accepted op has a tag field with even parity; each such op is one error, and
+                           of several in one group the lowest lane's ``rob_id`` is logged
 2    completion parity     a valid completion has a tag with even parity
 3    select parity         the op chosen by select has a tag field with even parity
 4    grant                 select granted more than one entry
@@ -264,10 +270,10 @@ a lost wakeup can be deferred instead (`Report-only lost-wakeup check
    next cycle. Every accepted op that has not appeared on ``issue_*`` is
    discarded and never issues.
 3. Dispatch stays stopped until every pipe has received the completions of
-   all its issued ops with a destination. If a pipe still has ops in flight
-   ``MAX_LATENCY`` + 16 cycles after ``flush_ack``, the drain ends anyway: the
-   in-flight counts are set to zero and a count error is recorded in the log,
-   without another flush. The scoreboard is then set to all ones, the
+   all its issued ops with a destination. A completion that arrives
+   ``MAX_LATENCY`` + 15 or more cycles after ``flush_ack`` is too late: the
+   drain ends anyway, the in-flight counts are set to zero and a count error
+   is recorded in the log, without another flush. The scoreboard is then set to all ones, the
    conservation check resumes, and ``disp_ready`` may rise.
 
 The recovery unit retries the discarded ops by dispatching them again after
@@ -300,14 +306,17 @@ once.
 ========= ================ ====== ======= =====================================================================
 address   name             access reset   fields
 ========= ================ ====== ======= =====================================================================
-0x00      ``WD_COUNT``     RW     0x20    7:0 lost-wakeup limit in cycles; a value below 4 is stored as 4; 8
-                                          ``report_only`` (revision C only)
+0x00      ``WD_COUNT``     RW     0x20    7:0 lost-wakeup limit in cycles; a value below 4 is stored as 4; a
+                                          count that has passed a newly written limit fires when it next
+                                          reaches it, up to 256 cycles later; 8 ``report_only`` (revision C
+                                          only)
 0x01      ``DISP_ENABLE``  RW     0xFF    7:0 slice i may receive dispatched ops
 0x02      ``GATE_FORCE``   RW     0x000   7:0 keep slice i's root clock gate open; 8 keep the top's gates open
 0x03      ``ERR_LOG``      RW1    0       0 valid, 3:1 kind, 6:4 slice, 11:7 entry, 19:12 ``rob_id``; a write of
                                           any value clears the log and ``ERR_COUNT``
 0x04      ``ERR_COUNT``    RO     0       15:0 errors after the first, saturating at 0xFFFF
-0x05      ``INJECT``       RW     0       2:0 kind, 6:4 slice; cleared by hardware when the slice has taken it
+0x05      ``INJECT``       RW     0       2:0 kind, 6:4 slice; cleared by hardware in the cycle after a write
+                                          of kind 1 to 7
 0x06      ``STATUS``       RO     0       0 ``flush_req``, 1 drain under way, 15:8 slice i holds at least one op
 0x07      ``ERR_KINDS``    RO     0       7:1 bit k is set when an error of kind k is taken (not in revision A)
 ========= ================ ====== ======= =====================================================================
@@ -320,7 +329,9 @@ record (revision B)`_. Revisions A, B and D have no ``report_only``, so bit
 C is described under `Report-only lost-wakeup check (revision C)`_.
 Unlisted bits read as zero. In ``ERR_LOG``, the slice and entry fields are
 zero for kinds 1, 2 and 5, and ``rob_id`` is zero for kinds 2 and 5. For kind
-1 the slice field is zero and ``rob_id`` is the op's.
+1 the slice field is zero and ``rob_id`` is the op's. For kind 4, the entry
+and ``rob_id`` are those of one of the entries that requested select in that
+cycle.
 
 ``INJECT`` kinds plant one fault in the chosen slice, so that each checker can
 be exercised from the ports:
@@ -329,17 +340,20 @@ be exercised from the ports:
 kind fault
 ==== ==============================================================================================
 1    the next op selected in the slice has its source 0 parity bit flipped on the way to issue
-2    the next wakeup broadcast that matches a waiting source in the slice is ignored by the slice
+2    the next wakeup broadcast that matches a waiting source in the slice is ignored by the slice (a
+     single-cycle wakeup within the slice is not a broadcast and is never ignored)
 3    the next select in the slice with two or more requesting entries grants two of them
 4    the next valid entry that the slice scrubs with a source not yet ready gets bit 0 of its stored
      ``src0_tag`` flipped in the entry
 0    none
+5-7  none
 ==== ==============================================================================================
 
 A kind that never finds its occasion stays pending; a flush drops it. A
 write that names a slice with a kind still pending replaces that kind. The
-hardware clears ``INJECT`` in the cycle after the write, so no later write can
-meet that clear.
+hardware clears ``INJECT`` in the cycle after a write of kind 1 to 7, so no
+later write can meet that clear. A write of kind 0 plants nothing, stays as
+written and leaves a pending kind in place.
 
 
 Requests that meet
@@ -351,8 +365,8 @@ case                                                      outcome
 dispatch clear and completion set of one scoreboard bit   the clear wins; the completion still wakes resident waiters
 in one cycle
 two completions of one tag in one cycle                   the bit is set once; both count for their pipes
-completion of a tag and dispatch of an op reading it in   the source is ready
-one cycle
+completion of a tag and dispatch of an op reading it in   the source is ready, unless an older op of its group writes
+one cycle                                                 that tag
 a write to ``ERR_LOG`` and a hardware error in the same   the error is recorded as the first in a cleared log, and
 cycle                                                     ``ERR_COUNT`` is zero
 a write to ``INJECT`` and the hardware clear in the same  the write wins
@@ -542,9 +556,10 @@ reset            minimum length  what it clears
 ================ =============== ==========================================================================
 
 While ``rst_n`` is low and for one cycle after its release is synchronized,
-``disp_ready``, ``issue_valid`` and ``flush_req`` are low, and
-``cmpl_valid`` and ``flush_ack`` are ignored. The first dispatch can transfer
-in the fourth cycle after ``rst_n`` rises.
+``disp_ready``, ``issue_valid`` and ``flush_req`` are low. ``cmpl_valid`` and
+``flush_ack`` are ignored while ``rst_n`` is low and up to the second cycle
+after ``rst_n`` rises, and are taken from the third. The first dispatch can
+transfer in the fourth cycle after ``rst_n`` rises.
 
 The ``reg_clk`` side leaves reset on the second rising edge of ``reg_clk``
 after ``reg_rst_n`` rises and takes a request from the third. An access is
@@ -558,8 +573,9 @@ A reset of one domain alone:
   not reached the ``reg_clk`` side is performed once, after the ``clk`` side
   leaves reset, on the reset register values. An access already
   acknowledged is complete, and ``reg_ack`` holds until ``reg_req`` falls.
-* ``reg_rst_n`` alone during an access: ``reg_ack`` falls at once and the
-  access is abandoned. A write may or may not have taken effect. The next
+* ``reg_rst_n`` alone during an access: ``reg_ack`` is low from the first
+  rising edge of ``reg_clk`` with ``reg_rst_n`` low (while ``reg_clk`` is
+  idle it keeps its value) and the access is abandoned. A write may or may not have taken effect. The next
   request is not sent to the ``clk`` side until the acknowledge of the
   abandoned one has fallen there, so it cannot take a stale acknowledge.
 * The host must not raise ``reg_req`` while ``reg_rst_n`` is low.
