@@ -32,7 +32,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
 export DIE_AREA := $(shell tclsh $(TOP_FLOW)/die_area.tcl die $(SLICE_LEF))
 export CORE_AREA := $(shell tclsh $(TOP_FLOW)/die_area.tcl core $(SLICE_LEF))
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
-export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+# Pins as revision B's routed top has them, in both grades, so that each
+# hand-off drops into the same chip; flow/viq_top/pins.tcl placed them first.
+export KEPT_PINS_DEF = $(TOP_FLOW)/kept_pins.def
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins_kept.tcl
 
 # slices; rows end 5 um from every slice edge, so the 10 um channels stay free of cells
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
@@ -61,7 +64,7 @@ export GPL_KEEP_OVERFLOW = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins_kept.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
 # The port buffers are RVT. By default the strongest Vt is taken, and about

@@ -7,12 +7,6 @@ export PLAN_FRAME = 66.096 65.88
 export DIE_AREA := $(shell PLAN_FRAME='$(PLAN_FRAME)' tclsh $(TOP_FLOW)/die_area.tcl die $(SLICE_LEF))
 export CORE_AREA := $(shell PLAN_FRAME='$(PLAN_FRAME)' tclsh $(TOP_FLOW)/die_area.tcl core $(SLICE_LEF))
 
-# pins as revision B's routed top has them
-KEPT_PINS_DEF ?= $(VIQ_ROOT)/build/revb/viq_top_final.def
-export KEPT_PINS_DEF
-export IO_CONSTRAINTS = $(TOP_FLOW)/pins_kept.tcl
-export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins_kept.tcl
-
 
 # The grade's first global route of release 1.4's netlist ended 62 tracks
 # over (58 to 95 through the repairs), on the spine's horizontal tracks at
