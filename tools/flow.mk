@@ -26,16 +26,17 @@ FAST_LIBS = $(call asap7_libs,FF)
 CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(ASAP7_USE_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
-# Speed grade: empty for 850 MHz. GRADE=1g builds the 1 GHz grade from
-# revision B's patched sources, in folders of its own, and the constraints
-# take their period and budgets from VIQ_GRADE. Its top takes them from the
-# grade's own copy, which adds the register port's reset guard; the slice's
-# are the same in both copies and keep revision B's path.
+# Speed grade: empty for 850 MHz. GRADE=1g builds the 1 GHz grade in
+# folders of its own, and the constraints take their period and budgets from
+# VIQ_GRADE. The slice's sources are the same in every copy; the 1 GHz grade
+# keeps revision B's path for them. The top of each grade is built from its
+# revision E copy (tools/sources.mk).
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
-GRADE_SOURCE = $(if $(GRADE),$(BUILD_DIR)/grade_1g/source/design.json)
 GRADE_RTL_ROOT = $(if $(GRADE),$(BUILD_DIR)/revb/source/)
-GRADE_TOP_RTL_ROOT = $(if $(GRADE),$(BUILD_DIR)/grade_1g/source/)
+GRADE_TOP_RTL_ROOT = $(BUILD_DIR)/reve$(GRADE_SUFFIX)/source/
+slice_SOURCE = $(if $(GRADE),$(BUILD_DIR)/revb/source/design.json)
+top_SOURCE = $(GRADE_TOP_RTL_ROOT)design.json
 GRADE_STAMP = $(if $(GRADE),echo grade $(GRADE),true)
 # the 1 GHz grade's base layers carry spare cells, placed after global placement
 SPARE_FILES = $(if $(GRADE),flow/common/spares.tcl)
@@ -80,7 +81,7 @@ $(1)_NETLIST = $$($(1)_DIR)/synth/$$($(1)_TOP).v
 $(1)_SYNTH_WORDS = top $$($(1)_TOP) out $$($(1)_DIR)/synth sdc $$($(1)_SDC) threads $(THREADS) \
   blackboxes "$$($(1)_BOXES)" macro_libs "$$($(1)_MACRO_LIBS)" dont_use "$$(VIQ_DONT_USE)" libs "$$(SLOW_LIBS)" rtl "$$($(1)_RTL)"
 
-$$($(1)_DIR)/stamps/synth: FORCE | $$(GRADE_SOURCE)
+$$($(1)_DIR)/stamps/synth: FORCE | $$($(1)_SOURCE)
 	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) $$(wildcard constraints/$$($(1)_TOP)_*.sdc) $$(SHARED_SDC) \
 	  tools/synth.tcl flow/common/asap7.mk $$(SLOW_LIBS) $$($(1)_MACRO_LIBS),$(GATESYN) --version; echo '$$($(1)_SYNTH_WORDS)'; $$(GRADE_STAMP))
 

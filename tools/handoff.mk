@@ -21,34 +21,9 @@ top_HANDOFF_GDS = $(TOP_GDS)
 top_HANDOFF_LIBS = $(SLOW_LIBS) $(slice_DIR)/viq_slice_slow.lib
 top_HANDOFF_VIEWS =
 
-# revision B: the top after its ECO, beside release 1.1's
-revb_TOP = $(top_TOP)
-revb_HANDOFF_ODB = $(REVB_RESULTS)/6_final.odb
-revb_HANDOFF_GDS = $(REVB_GDS)
-revb_HANDOFF_LIBS = $(top_HANDOFF_LIBS)
-revb_HANDOFF_VIEWS =
-
-# revision D: the 850 MHz hand-off, revision B's top after the guard's ECO
-revd_TOP = $(top_TOP)
-revd_HANDOFF_ODB = $(REVD_RESULTS)/6_final.odb
-revd_HANDOFF_GDS = $(REVD_GDS)
-revd_HANDOFF_LIBS = $(top_HANDOFF_LIBS)
-revd_HANDOFF_VIEWS =
-
-# revision C: the 1 GHz grade's top after its metal-only ECO, with the
-# grade's slice views
-revc_TOP = $(top_TOP)
-revc_HANDOFF_ODB = $(REVC_RESULTS)/6_final.odb
-revc_HANDOFF_GDS = $(REVC_GDS)
-revc_HANDOFF_LIBS = $(top_HANDOFF_LIBS)
-revc_HANDOFF_VIEWS =
-
-# a speed grade other than 850 MHz names its views after the grade
+# each level's views are named after its sign-off configuration
 slice_HANDOFF_NAME = $(slice_TOP)$(GRADE_SUFFIX)
-top_HANDOFF_NAME = $(top_TOP)$(GRADE_SUFFIX)
-revb_HANDOFF_NAME = $(top_TOP)_revb
-revd_HANDOFF_NAME = $(top_TOP)_revd
-revc_HANDOFF_NAME = $(top_TOP)_1g_revc
+top_HANDOFF_NAME = $(top_TOP)$(GRADE_SUFFIX)_reve
 
 # Each level is written into a fresh folder and moved in whole, so that a
 # failed step never leaves a partial set beside a good one. The SPEF of each
@@ -83,34 +58,29 @@ handoff-$(1):
 	for view in $$($(1)_HANDOFF_VIEWS); do cp $$$$view $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new/; done
 	rm -rf $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME) && mv $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME).new $(HANDOFF_DIR)/$$($(1)_HANDOFF_NAME)
 endef
-$(foreach level,slice top revb revd revc,$(eval $(call handoff_rules,$(level))))
+$(foreach level,slice top,$(eval $(call handoff_rules,$(level))))
 
 # Manifest of every file handed off, and of the layouts they came from. The
 # commit is the checkout's, marked when tracked files had changes.
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/manifest.txt
 
-# the 1 GHz grade's slice and revision C, in a make of their own
-GRADE_1G_FILES = $(BUILD_DIR)/slice_1g/results/6_final.odb $(REVC_RESULTS)/6_final.odb \
-  $(BUILD_DIR)/slice_1g/viq_slice_final.def $(REVC_FINAL_DEF)
+# the 1 GHz grade's levels, in a make of their own
+GRADE_1G_FILES = $(BUILD_DIR)/slice_1g/results/6_final.odb $(BUILD_DIR)/top_1g/results/6_final.odb \
+  $(BUILD_DIR)/slice_1g/viq_slice_final.def $(BUILD_DIR)/top_1g/viq_top_final.def
 
-.PHONY: handoff-1g
+.PHONY: handoff-1g handoff
 handoff-1g:
-	$(MAKE) GRADE=1g handoff-slice handoff-revc
+	$(MAKE) GRADE=1g handoff-slice handoff-top
 
-# The hand-off: the 850 MHz slice with revision D, and the 1 GHz grade's
-# slice with revision C. Release 1.1's top and revision B, which revision D
-# supersedes, have views of their own from handoff-superseded.
-.PHONY: handoff handoff-superseded
-handoff-superseded: handoff-top handoff-revb
-
-handoff: handoff-slice handoff-revd handoff-1g
+# The hand-off: revision E of each grade with its slice
+handoff: handoff-slice handoff-top handoff-1g
 	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . 2>/dev/null || echo ' with uncommitted changes')"; \
 	  echo "built $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	  echo; printf '%-56s %12s  %s\n' file bytes sha256; \
-	  cd $(HANDOFF_DIR) && for file in $$(find $(slice_HANDOFF_NAME) $(revd_HANDOFF_NAME) $(slice_TOP)_1g $(revc_HANDOFF_NAME) -type f ! -path '*/logs/*' | sort); do \
+	  cd $(HANDOFF_DIR) && for file in $$(find $(slice_TOP) $(top_TOP)_reve $(slice_TOP)_1g $(top_TOP)_1g_reve -type f ! -path '*/logs/*' | sort); do \
 	    printf '%-56s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done; \
 	  cd $(CURDIR) && echo && echo "from" && \
-	  for file in $(slice_HANDOFF_ODB) $(revd_HANDOFF_ODB) $(SLICE_FINAL_DEF) $(REVD_FINAL_DEF) \
+	  for file in $(slice_HANDOFF_ODB) $(top_HANDOFF_ODB) $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) \
 	    $(GRADE_1G_FILES); do \
 	    printf '%-56s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done; \
 	} > $(HANDOFF_MANIFEST).new

@@ -45,8 +45,8 @@ ORFS_TOP_ROUTE = $(ORFS_TOP) PRE_GLOBAL_ROUTE_TCL=$(VIQ_ROOT)/tools/top_route.tc
 
 TOP_SETTINGS = $(sort $(top_CONFIG) flow/viq_top/config.mk) flow/common/asap7.mk
 
-# the grade keeps the released top's pins
-TOP_GRADE_FILES = $(if $(GRADE),flow/viq_top/pins_kept.tcl $(BUILD_DIR)/revb/viq_top_final.def)
+# both grades keep revision B's pins
+TOP_GRADE_FILES = flow/viq_top/pins_kept.tcl flow/viq_top/kept_pins.def
 TOP_SDC = $(top_SDC) $(SHARED_SDC) $(wildcard constraints/viq_top_*.sdc)
 TOP_SLICE_TIMING = $(SLICE_COPY)/viq_slice_slow.lib $(SLICE_COPY)/viq_slice_fast.lib
 
@@ -72,7 +72,7 @@ top-slice-copy:
 # floorplan, slices, pins, scan flops and grid
 $(TOP_STAMPS)/floorplan: FORCE top-slice-copy | $(top_NETLIST)
 	$(call content_stamp,$(top_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(SLICE_COPY)/viq_slice.lef $(TOP_SLICE_TIMING) \
-	  $(addprefix flow/viq_top/,plan.tcl die_area.tcl pins.tcl macro_place.tcl pdn.tcl pdn_stacks.tcl) flow/common/scan_swap.tcl \
+	  $(addprefix flow/viq_top/,plan.tcl die_area.tcl macro_place.tcl pdn.tcl pdn_stacks.tcl) flow/common/scan_swap.tcl \
 	  $(TOP_GRADE_FILES),$(TOP_STAMP))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
@@ -84,7 +84,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 
 # scan chains, global and detailed placement
 $(TOP_STAMPS)/place: FORCE | $(TOP_RESULTS)/2_floorplan.odb
-	$(call content_stamp,$(TOP_STAMPS)/floorplan flow/viq_top/scan_stitch.tcl flow/viq_top/pins.tcl tools/top_place.tcl \
+	$(call content_stamp,$(TOP_STAMPS)/floorplan flow/viq_top/scan_stitch.tcl tools/top_place.tcl \
 	  $(TOP_GRADE_FILES) $(SPARE_FILES),$(TOP_STAMP))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
