@@ -1,8 +1,9 @@
 set viq_root [expr {[info exists ::env(VIQ_ROOT)] ? $::env(VIQ_ROOT) : "."}]
 
-# functional mode: the scan muxes and the clock gate's test enable are held off
+# functional mode
+# scan_mode is static and low outside test. scan_en is left free, so that its
+# paths to the scan flops and clock gates are timed against its port budget.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source $viq_root/constraints/port_drive.sdc
 source $viq_root/constraints/viq_slice_func.sdc

@@ -1,8 +1,9 @@
 set viq_root [expr {[info exists ::env(VIQ_ROOT)] ? $::env(VIQ_ROOT) : "."}]
 
-# scan shift: every chain enabled, the clock gate held open by its test enable
+# scan shift
+# scan_mode is static and high in test. scan_en is left free, so that its
+# rise into shift and its fall out of it are timed at the shift clock.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source $viq_root/constraints/port_drive.sdc
 

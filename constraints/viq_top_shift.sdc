@@ -1,9 +1,10 @@
 set viq_root [expr {[info exists ::env(VIQ_ROOT)] ? $::env(VIQ_ROOT) : "."}]
 
-# scan shift: every chain enabled, clock gates held open by their test enable,
-# and both resets driven straight past their synchronizers
+# scan shift
+# scan_mode is static and high in test, so both resets are driven straight
+# past their synchronizers. scan_en is left free, so that its rise into shift
+# and its fall out of it are timed at the shift clocks.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source $viq_root/constraints/port_drive.sdc
 
@@ -45,5 +46,17 @@ set_input_delay {*}$core_arrival -max $budget $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
 set_output_delay {*}$core_arrival -max $budget $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# scan_en on reg_clk
+# scan_en also enables chain 18 and the clock gates of the reg_clk domain, so
+# it takes the same budget on reg_clk, and each launch is timed only into its
+# own domain: the crossing bound of one core period would otherwise hold the
+# 4.5 ns budget of one clock to the other.
+set_input_delay {*}$port_arrival -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$port_arrival -min 0 -add_delay [get_ports scan_en]
+# scan_en launched on clk is timed into the clk domain only
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# scan_en launched on reg_clk is timed into the reg_clk domain only
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 source $viq_root/constraints/viq_top_crossings.sdc

@@ -21,28 +21,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 # unconstrained and unclocked endpoints
 set setup_report $::env(REPORTS_DIR)/3_placed_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
-# The 1 GHz grade's flow constraints leave scan_en untimed, as sign-off
-# does, so the scan enables are unconstrained endpoints by design there;
-# any other unconstrained endpoint is still a fault.
 set file [open $setup_report]
-set warnings {}
-set endpoints {}
 foreach line [split [read $file] \n] {
-  if {[string match "Warning: There are*" $line]} {
-    lappend warnings $line
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-    lappend endpoints $pin
+  if {[string match "Warning: There*" $line]} {
+    lappend faults $line
   }
 }
 close $file
-set others [lsearch -all -inline -not -glob $endpoints */SE]
-set scan_enables [expr {[llength $endpoints] - [llength $others]}]
-if {[info exists ::env(VIQ_GRADE)] && $::env(VIQ_GRADE) eq "1g" && [llength $warnings] == 1 \
-    && [string match "*unconstrained endpoints*" [lindex $warnings 0]] && [llength $others] == 0} {
-  puts "scan_en: $scan_enables scan enables left untimed"
-} else {
-  lappend faults {*}$warnings
-}
 
 # supplies and placement
 foreach inst [$block getInsts] {

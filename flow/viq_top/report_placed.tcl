@@ -23,7 +23,7 @@ set setup_report $::env(REPORTS_DIR)/3_placed_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 set file [open $setup_report]
 foreach line [split [read $file] \n] {
-  if {[string match "Warning: There are*" $line]} {
+  if {[string match "Warning: There*" $line]} {
     lappend faults $line
   }
 }
