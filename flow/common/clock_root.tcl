@@ -20,6 +20,12 @@ if {[llength $enable_register] != 1} {
 }
 set enable_register [lindex $enable_register 0]
 
+# The root gate takes the clock a whole tree ahead of the registers behind it,
+# so its test enable has less time than any other load of scan_en. The same
+# gate in SLVT sets up about 25 ps sooner.
+set fast_gate [regsub {_75t_[A-Z]+$} [[$gate getMaster] getName] _75t_SL]
+$gate swapMaster [[ord::get_db] findMaster $fast_gate]
+
 $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] / 2}] [$core yMin]
 $enable_register setLocation [expr {$pin_x - [[$enable_register getMaster] getWidth] / 2}] \
   [expr {[$core yMin] + $row_height}]

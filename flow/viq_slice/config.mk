@@ -28,6 +28,7 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/scan_enable_tree.tcl
 
 # repair margins, in ps. The top times the slice by its views, and hold
 # inside a block read 4 to 6 ps worse in flat timing, so hold keeps 10 ps.
