@@ -115,14 +115,17 @@ ORFS_SLICE = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(slice_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(SLICE_WORK) \
   RESULTS_DIR=$(SLICE_RESULTS) LOG_DIR=$(SLICE_WORK)/logs REPORTS_DIR=$(SLICE_WORK)/reports \
   OBJECTS_DIR=$(SLICE_WORK)/objects OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$(VIQ_DONT_USE)' SYNTH_NETLIST_FILES=$(abspath $(slice_NETLIST)) CTS_ARGS='$(SLICE_CTS_ARGS)'
-ORFS_STAMP = $(LAYPNR) --version; echo '$(VIQ_DONT_USE)'; $(GRADE_STAMP)
+  DONT_USE_CELLS='$(VIQ_SLICE_DONT_USE)' SYNTH_NETLIST_FILES=$(abspath $(slice_NETLIST)) CTS_ARGS='$(SLICE_CTS_ARGS)'
+ORFS_STAMP = $(LAYPNR) --version; echo '$(VIQ_SLICE_DONT_USE)'; $(GRADE_STAMP)
 
 # The tree builder spends skew on timing unless -max_skew bounds it. The
 # signoff check holds the port registers to 30 ps of the mean arrival, so the
-# whole tree gets 30 ps. These arguments replace the stock flow's CTS_*.
+# whole tree gets 30 ps. These arguments replace the stock flow's CTS_*. The
+# buffers are LVT, because the root clock gate and the inferred gates take the
+# clock a tree's delay ahead of their registers and scan_en must reach their
+# test enables before that.
 SLICE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
-  -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 $(slice_DIR)/stamps/floorplan: FORCE | $(slice_NETLIST)
 	$(call content_stamp,$(slice_NETLIST) $(slice_SDC) $(SHARED_SDC) $(wildcard constraints/viq_slice_*.sdc) \
@@ -135,7 +138,8 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(slice_DIR)/stamps/floorplan
 	$(ORFS_SLICE) do-1_synth do-floorplan
 
 $(slice_DIR)/stamps/place: FORCE | $(SLICE_RESULTS)/2_floorplan.odb
-	$(call content_stamp,$(slice_DIR)/stamps/floorplan $(SLICE_SETTINGS) flow/common/scan_stitch.tcl $(SPARE_FILES),$(ORFS_STAMP))
+	$(call content_stamp,$(slice_DIR)/stamps/floorplan $(SLICE_SETTINGS) flow/common/scan_stitch.tcl \
+	  flow/common/scan_enable_tree.tcl $(SPARE_FILES),$(ORFS_STAMP))
 
 $(SLICE_RESULTS)/3_place.odb: $(slice_DIR)/stamps/place
 	$(ORFS_SLICE) do-place
