@@ -69,15 +69,16 @@ set_output_delay {*}$port_arrival -min 0 [get_ports {scan_out[18]}]
 
 # scan_en on reg_clk
 # scan_en also enables chain 18 and the clock gates of the reg_clk domain, so
-# it gets that clock's 45% as well, and each launch is timed only into its own
-# domain: the two clocks have no phase relation, and the crossing bound would
-# hold a port budget of one clock to the period of the other.
+# it takes that clock's 45% as well, and each domain is timed from the delay
+# on its own clock.
 set_input_delay {*}$port_arrival -max [expr {0.45 * $port_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$port_arrival -min 0 -add_delay [get_ports scan_en]
-# scan_en launched on clk is timed into the clk domain only
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# scan_en launched on reg_clk is timed into the reg_clk domain only
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# A launch on one clock caught by the other has no phase relation to it, and
+# the crossing bound of one core period would hold the 4.5 ns budget on
+# reg_clk to that period. It is bounded to one reg_clk period instead, with
+# no hold check, as for every crossing.
+set_max_delay $port_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay $port_period -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # asynchronous resets
 # both are asserted asynchronously into their reset synchronizers and released

@@ -49,14 +49,15 @@ set_output_delay {*}$core_arrival -min 0 $core_outputs
 
 # scan_en on reg_clk
 # scan_en also enables chain 18 and the clock gates of the reg_clk domain, so
-# it takes the same budget on reg_clk, and each launch is timed only into its
-# own domain: the crossing bound of one core period would otherwise hold the
-# 4.5 ns budget of one clock to the other.
+# it takes the same budget on reg_clk, and each domain is timed from the delay
+# on its own clock.
 set_input_delay {*}$port_arrival -max $budget -add_delay [get_ports scan_en]
 set_input_delay {*}$port_arrival -min 0 -add_delay [get_ports scan_en]
-# scan_en launched on clk is timed into the clk domain only
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# scan_en launched on reg_clk is timed into the reg_clk domain only
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# A launch on one clock caught by the other has no phase relation to it, and
+# the crossing bound of one functional core period would hold the 4.5 ns
+# budget to that period. It is bounded to one shift period instead, with no
+# hold check, as for every crossing.
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 source $viq_root/constraints/viq_top_crossings.sdc
