@@ -329,6 +329,13 @@ ports                                                dir   clock       func     
 ``scan_in[18]``, ``scan_out[18]``                    both  reg_clk     4.5 ns       4.5 ns
 ==================================================== ===== =========== ============ ==========
 
+``scan_en`` is timed like the other scan ports, at its 529 ps on ``clk`` in
+``func`` and 4.5 ns in ``shift``, and on ``reg_clk`` as well for chain 18 and
+the register port's clock gates. At 1 GHz the scan ports on ``clk`` have 45%
+of 1.000 ns, 450 ps. The slices' timing views carry the setup and hold arcs
+of their ``scan_en`` and ``scan_in`` pins, so the top times both through the
+slices.
+
 Each path from a slice to a top register or port is split between the two
 levels (Constraints, Slice port budgets). The slices' timing views are
 written from those budgets, one corner a session, and the top signs off
@@ -651,6 +658,10 @@ Open items
 * Every configuration gave SIGNOFF PASS with ``--release`` in run 65, the
   clean checkout of release 1.5, revision D among them. The items below
   stand open as the project's own rows in ``signoff/pending``.
+* Since ``scan_en`` is timed (run 67), the 1 GHz slice misses setup at SS
+  by 35.6 ps on its paths to the root clock gate, the inferred gates and the
+  scan flops, and its functional paths end at -33.8 ps. The 850 MHz slice
+  meets them with +39.5 ps. The row stands in ``signoff/pending``.
 * ``scripts/regport_powerup.sh`` fails on release 1.1's top and on revision
   B, which keep the register port's power-up fault. ``make signoff`` prints
   and records that failure (``regport_powerup_850``), and its exit status
