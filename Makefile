@@ -119,6 +119,7 @@ own-checks:
 	scripts/four_state.sh $(OWN_SOURCE) || status=1; \
 	scripts/bench_random_start.sh --source $(OWN_SOURCE) || status=1; \
 	scripts/regport_powerup.sh --source $(OWN_SOURCE) || status=1; \
+	scripts/regport_reset.sh --source $(OWN_SOURCE) || status=1; \
 	scripts/scan_shift.sh --source $(OWN_SOURCE) $(SLICE_RUN) $(TOP_RUN) || status=1; \
 	scripts/vt_share.sh --top $(TOP_RUN) --slice $(SLICE_RUN) || status=1; \
 	scripts/flat_timing.sh --top $(TOP_RUN) --slice $(SLICE_RUN) || status=1; \

@@ -62,7 +62,17 @@
      ],
      "inc": [],
      "data": [],
-@@ -75,7 +75,7 @@
+@@ -67,15 +67,15 @@
+       "+test=random +seed=1",
+       "+test=random +seed=2",
+       "+test=errors",
+-      "+test=flush",
++      "+test=flush,flush_end",
+       "+test=registers",
+-      "+test=resets",
++      "+test=resets,reset_edge,reset_reads",
+       "+test=faults",
+       "+test=wakeups,report_only"
      ]
    },
    "spec": "doc/interface.rst",
