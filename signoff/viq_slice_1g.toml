@@ -47,11 +47,12 @@ name = ["sbq_valid", "sbq_tag", "stat_*", "err_*"]
 modes = ["func"]
 output_ns = [0.0, 0.500]
 
+# the top's 45% plus its 200 ps share, which its scan_en tree meets
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.750]
-output_ns = [0.0, 0.750]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["*"]
