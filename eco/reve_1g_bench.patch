@@ -87,6 +87,19 @@ diff -ruN a/model/viq_model.sv b/model/viq_model.sv
              end else begin
                int found = -1;
                foreach (faults[i])
+@@ -1016,6 +1036,12 @@
+             kinds_open[KIND_LOST_WAKEUP] = 1;
+             drop_fault(faults[i]);
+           end
++        end else if (faults[i].kind == KIND_LOST_WAKEUP && !faults[i].zero_fields && !report_may_be(0)) begin
++          // A lost wakeup not yet due is reported at the latest in the cycle
++          // after flush_ack, which frees its entry. Its flag is then never
++          // set or is cleared by this flush, but ERR_KINDS may get bit 6.
++          kinds_open[KIND_LOST_WAKEUP] = 1;
++          drop_fault(faults[i]);
+         end
+       foreach (pending[i])
+         discarded.push_back(pending[i]);
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
@@ -95,7 +108,7 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
  mkdir -p "$out"
  
 -tests="${*:-workload idle partial chains random:1 random:2 errors faults wakeups flush registers resets}"
-+tests="${*:-workload idle partial chains random:1 random:2 errors faults wakeups flush,flush_end registers resets,reset_edge,reset_reads}"
++tests="${*:-workload idle partial chains,report_meet random:1 random:2 errors faults wakeups,report_only,report_flush flush,flush_end registers resets,reset_edge,reset_reads}"
  
  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
    --x-initial unique --x-assign unique \
@@ -309,10 +322,94 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
      end
      reg_start(write, addr, data);
      anchor = cycle - 1 + longint'($ceil(edges));
-@@ -3180,6 +3236,312 @@
+@@ -3180,6 +3236,396 @@
      set_report(0, 32);
    endtask
  
++  function automatic string against_ack(int after);
++    string unit = "cycles";
++    string side = "after";
++    if (after == 0)
++      return "in the cycle of flush_ack";
++    if (after == 1 || after == -1)
++      unit = "cycle";
++    if (after < 0)
++      side = "before";
++    return $sformatf("%0d %s %s flush_ack", after < 0 ? -after : after, unit, side);
++  endfunction
++
++  // The lost wakeup of the meet rounds under report_only, against a flush
++  // raised by a completion on an idle pipe. Both errors reach the error unit
++  // two cycles after their cause, so the watchdog fires stray_delay cycles
++  // before the flush that it raises with report_only clear. flush_req rises
++  // two cycles before flush_ack, and flush_ack moves by one cycle a round.
++  task automatic test_report_flush();
++    longint rise;
++    longint stray_delay;
++    longint expiry;
++    longint ack;
++    longint due;
++    int mark;
++    logic [7:0] kinds;
++
++    note("report_only against flush_ack: calibration of the lost wakeup and of a completion on an idle pipe");
++    meet_lost_start = 360;
++    meet_calibrate(1, 0, 8, rise);
++    mark = model.flushes;
++    due = cycle + 20;
++    wait_until(due);
++    exec.stray(3, tag_field(8'd230));
++    wait_flush_done(200, mark);
++    stray_delay = rise_after(mark) - due;
++    note($sformatf("lost wakeup flushed at release + %0d, a completion on an idle pipe %0d cycles after it arrives", rise, stray_delay));
++
++    note("report_only against flush_ack: with no flush, the clear takes the deferred error");
++    meet_reset();
++    mark = model.flushes;
++    set_report(1, 8);
++    meet_ops(1, 0, 0, 0, meet_release + rise, meet_release + rise);
++    wait_until(meet_release + rise + LOG_SETTLE + 2);
++    expect_equal(model.flushes, mark, "flushes after a deferred lost wakeup");
++    read_expect(ADDR_ERR_LOG, 0);
++    read_expect(ADDR_ERR_COUNT, 0);
++    check_kinds(8'h40);
++    clear_deferred(KIND_LOST_WAKEUP, 0, 8'h40);
++
++    // Three cycles ahead of flush_ack the watchdog fires in the cycle before
++    // flush_req rises, which sets the flag for the flush to clear. From two
++    // cycles ahead to one after, it fires inside the flush and sets no flag.
++    // From two cycles after, the flush has freed the entry and nothing fires.
++    for (int after = -3; after <= 3; after++) begin
++      note($sformatf("report_only against flush_ack: the watchdog fires %s", against_ack(after)));
++      meet_reset();
++      mark = model.flushes;
++      set_report(1, 8);
++      meet_ops(1, 0, 0, 0, meet_release + rise, meet_release + rise);
++      expiry = meet_release + rise - stray_delay;
++      ack = expiry - after;
++      if (cycle >= ack - 2 - stray_delay)
++        bench_fail("the round's ops were not resident before the completion that raises the flush");
++      ack_at = ack;
++      wait_until(ack - 2 - stray_delay);
++      exec.stray(3, tag_field(8'd230));
++      wait_flush_done(200, mark);
++      expect_equal(rise_after(mark), ack - 2, "cycle of flush_req rising against flush_ack");
++      expect_equal(last_ack_cycle, ack, "cycle of flush_ack");
++
++      kinds = after <= 1 ? 8'h60 : 8'h20;
++      check_log(KIND_COUNT, 0, 0, 0);
++      read_expect(ADDR_ERR_COUNT, 0);
++      check_kinds(kinds);
++      clear_quiet(0, 8, $sformatf("at the clear of report_only, the watchdog having fired %s", against_ack(after)));
++      read_expect(ADDR_ERR_COUNT, 0);
++      check_kinds(kinds);
++    end
++
++    meet_reset();
++    directed_mode();
++    set_report(0, 32);
++  endtask
++
 +  // rst_n falling inside a cycle of full traffic
 +
 +  task automatic test_reset_edge();
@@ -622,7 +719,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
    // run control
  
    function automatic void finish_now();
-@@ -3194,6 +3556,12 @@
+@@ -3194,6 +3640,12 @@
      cycle = 0;
      serial_next = 1;
      in_clk_reset = 0;
@@ -635,7 +732,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
      accepted_count = 0;
      issued_count = 0;
      flush_count = 0;
-@@ -3233,7 +3601,7 @@
+@@ -3233,7 +3685,7 @@
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 1.176;
@@ -644,7 +741,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
      void'($urandom(seed));
  
      model = new();
-@@ -3261,7 +3629,13 @@
+@@ -3261,7 +3713,13 @@
        forever #(period_ns / 2.0) clk = ~clk;
        begin
          #(reg_phase_ns);
@@ -659,7 +756,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
        end
        begin
          #(period_ns * (CYCLE_LIMIT + 1000));
-@@ -3276,6 +3650,13 @@
+@@ -3276,6 +3734,13 @@
      finish_test();
    end
  
@@ -673,17 +770,18 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
    // one test, or several in turn with commas between them
    task automatic run_tests(string names);
      int from = 0;
-@@ -3295,6 +3676,9 @@
+@@ -3295,6 +3760,10 @@
            "resets": test_resets();
            "report_only": test_report_only();
            "report_meet": test_report_meet();
++          "report_flush": test_report_flush();
 +          "reset_edge": test_reset_edge();
 +          "reset_reads": test_reset_reads();
 +          "flush_end": test_flush_end();
            default: bench_fail($sformatf("unknown test %s", names.substr(from, i - 1)));
          endcase
          from = i + 1;
-@@ -3316,8 +3700,8 @@
+@@ -3316,8 +3785,8 @@
    final begin
      if (model != null)
        model.report();

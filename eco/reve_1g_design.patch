@@ -72,7 +72,8 @@
 -      "+test=resets",
 +      "+test=resets,reset_edge,reset_reads",
        "+test=faults",
-       "+test=wakeups,report_only"
+-      "+test=wakeups,report_only"
++      "+test=wakeups,report_only,report_flush"
      ]
    },
    "spec": "doc/interface.rst",
