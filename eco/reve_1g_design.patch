@@ -70,9 +70,10 @@
 +      "+test=flush,flush_end",
        "+test=registers",
 -      "+test=resets",
-+      "+test=resets,reset_edge,reset_reads",
-       "+test=faults",
+-      "+test=faults",
 -      "+test=wakeups,report_only"
++      "+test=resets,reset_edge,reset_reads",
++      "+test=faults,watchdog",
 +      "+test=wakeups,report_only,report_flush"
      ]
    },

@@ -1,4 +1,3 @@
-diff -ruN a/model/viq_model.sv b/model/viq_model.sv
 --- a/model/viq_model.sv
 +++ b/model/viq_model.sv
 @@ -67,6 +67,7 @@
@@ -87,7 +86,6 @@ diff -ruN a/model/viq_model.sv b/model/viq_model.sv
              end else begin
                int found = -1;
                foreach (faults[i])
-diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
 @@ -6,14 +6,14 @@
@@ -95,7 +93,7 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
  mkdir -p "$out"
  
 -tests="${*:-workload idle partial chains random:1 random:2 errors faults wakeups flush registers resets}"
-+tests="${*:-workload idle partial chains random:1 random:2 errors faults wakeups flush,flush_end registers resets,reset_edge,reset_reads}"
++tests="${*:-workload idle partial chains random:1 random:2 errors faults wakeups,watchdog flush,flush_end registers resets,reset_edge,reset_reads}"
  
  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
    --x-initial unique --x-assign unique \
@@ -107,7 +105,6 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
    grep -m 20 '%Error' "$out/build.log"
    exit 1
  }
-diff -ruN a/tb/viq_regport_check.sv b/tb/viq_regport_check.sv
 --- a/tb/viq_regport_check.sv
 +++ b/tb/viq_regport_check.sv
 @@ -0,0 +1,49 @@
@@ -160,7 +157,6 @@ diff -ruN a/tb/viq_regport_check.sv b/tb/viq_regport_check.sv
 +  .done_seen(done_seen),
 +  .result(result)
 +);
-diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
 --- a/tb/viq_tb.sv
 +++ b/tb/viq_tb.sv
 @@ -7,9 +7,10 @@
@@ -309,7 +305,98 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
      end
      reg_start(write, addr, data);
      anchor = cycle - 1 + longint'($ceil(edges));
-@@ -2551,6 +2607,312 @@
+@@ -1807,6 +1863,90 @@
+     set_enables(8'hFF);
+   endtask
+ 
++  // One consumer misses its wakeup, placed behind a few waiting fillers so
++  // that it takes one of the slice's lowest entries. Its producers run in the
++  // next slice, so nothing but the fillers is resident in the tested slice.
++  // The fillers wait on a tag that completes after the dropped one, so the
++  // planted fault can only catch the consumer's wakeup.
++  task automatic lost_wakeup_once(int slice, int fillers, int wd);
++    localparam int FIRST_TAG = 232;
++    localparam int SOURCE_TAG = 234;
++    localparam int FILLER_TAG = 236;
++    localparam int SOURCE_LATENCY = 20;
++    int other = (slice + 1) % SLICES;
++    viq_bench_op first;
++    viq_bench_op source;
++    viq_bench_op late;
++    viq_bench_op consumer;
++    int robs[$];
++    int mark;
++    longint done;
++    logic [31:0] data;
++    int entry;
++
++    directed_mode();
++    mark = model.flushes;
++
++    set_enables(8'h1 << other);
++    reg_write_word(ADDR_INJECT, slice << 4 | 2);
++    first = directed(0, LONG_LATENCY, -1, -1, FIRST_TAG);
++    source = directed(0, SOURCE_LATENCY, FIRST_TAG, -1, SOURCE_TAG);
++    late = directed(0, SOURCE_LATENCY, SOURCE_TAG, -1, FILLER_TAG);
++    enqueue(first);
++    enqueue(source);
++    enqueue(late);
++    wait_accepted(late);
++
++    set_enables(8'h1 << slice);
++    for (int k = 0; k < fillers; k++)
++      enqueue(directed(1, 0, FILLER_TAG, -1, -1));
++    consumer = directed(1, 0, SOURCE_TAG, -1, -1);
++    enqueue(consumer);
++    wait_accepted(consumer);
++    model.forbid(consumer.word());
++
++    wait_issued(source);
++    done = source.issued + SOURCE_LATENCY;
++    if (consumer.accepted >= done - 3)
++      bench_fail($sformatf("rob %0d was accepted in cycle %0d, after the wakeup of its source in %0d",
++                           consumer.rob, consumer.accepted, done));
++    robs = '{consumer.rob};
++    model.expect_fault(KIND_LOST_WAKEUP, slice, robs, done + wd + 2, done + 1 + 9 * ENTRIES + wd + 16 + FLUSH_MAX,
++                       $sformatf("lost wakeup behind %0d fillers", fillers));
++    wait_flush_done(600, mark);
++    drain();
++
++    // exactly one error and one flush
++    expect_equal(model.flushes - mark, 1, $sformatf("flushes for a lost wakeup in slice %0d", slice));
++    expect_equal(model.count_slack, 0, "ERR_COUNT slack of the model");
++    reg_read(ADDR_ERR_LOG, data);
++    if (data[0] !== 1'b1 || data[3:1] != KIND_LOST_WAKEUP || data[6:4] != slice || data[19:12] != consumer.rob ||
++        (data & model.log_care()) !== (model.log_word() & model.log_care()))
++      bench_fail($sformatf("ERR_LOG is %h, expected kind 6 slice %0d rob %0d", data, slice, consumer.rob));
++    entry = data[11:7];
++    reg_read(ADDR_ERR_COUNT, data);
++    expect_equal(data, model.err_count, $sformatf("ERR_COUNT after a lost wakeup in entry %0d of slice %0d", entry, slice));
++    note($sformatf("lost wakeup logged in entry %0d of slice %0d", entry, slice));
++    check_kinds(8'h1 << KIND_LOST_WAKEUP);
++    reg_write_word(ADDR_ERR_LOG, 0);
++  endtask
++
++  task automatic test_watchdog();
++    int wd = 4;
++    directed_mode();
++    clear_record();
++    retry_latency = 4;
++    reg_write_word(ADDR_WD_COUNT, wd);
++    for (int slice = 0; slice < SLICES; slice++) begin
++      note($sformatf("lost wakeups in the lowest entries of slice %0d", slice));
++      for (int fillers = 0; fillers < 4; fillers++)
++        lost_wakeup_once(slice, fillers, wd);
++    end
++    retry_latency = 0;
++    reg_write_word(ADDR_WD_COUNT, 32);
++    set_enables(8'hFF);
++  endtask
++
+   // wakeup compares in every entry, source and lane of every slice
+ 
+   task automatic storm_round(int tag, bit near_miss, bit stale, bit swap);
+@@ -2551,6 +2691,312 @@
      wait_cycles(20);
    endtask
  
@@ -622,7 +709,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
    // run control
  
    function automatic void finish_now();
-@@ -2565,6 +2927,12 @@
+@@ -2565,6 +3011,12 @@
      cycle = 0;
      serial_next = 1;
      in_clk_reset = 0;
@@ -635,7 +722,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
      accepted_count = 0;
      issued_count = 0;
      flush_count = 0;
-@@ -2604,7 +2972,7 @@
+@@ -2604,7 +3056,7 @@
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 1.176;
@@ -644,7 +731,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
      void'($urandom(seed));
  
      model = new();
-@@ -2632,7 +3000,13 @@
+@@ -2632,7 +3084,13 @@
        forever #(period_ns / 2.0) clk = ~clk;
        begin
          #(reg_phase_ns);
@@ -659,7 +746,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
        end
        begin
          #(period_ns * (CYCLE_LIMIT + 1000));
-@@ -2643,23 +3017,43 @@
+@@ -2643,23 +3101,44 @@
  
      $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
      power_up();
@@ -701,6 +788,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
 +          "random": test_random();
 +          "errors": test_errors();
 +          "faults": test_faults();
++          "watchdog": test_watchdog();
 +          "wakeups": test_wakeups();
 +          "flush": test_flush();
 +          "registers": test_registers();
@@ -717,7 +805,7 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
    task automatic finish_test();
      logic [31:0] data;
      drain();
-@@ -2675,8 +3069,8 @@
+@@ -2675,8 +3154,8 @@
    final begin
      if (model != null)
        model.report();
@@ -728,7 +816,6 @@ diff -ruN a/tb/viq_tb.sv b/tb/viq_tb.sv
        $display("BENCH FAIL");
      end else begin
        $display("BENCH PASS");
-diff -ruN a/tb/viq_tb_pkg.sv b/tb/viq_tb_pkg.sv
 --- a/tb/viq_tb_pkg.sv
 +++ b/tb/viq_tb_pkg.sv
 @@ -8,6 +8,16 @@

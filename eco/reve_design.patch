@@ -72,7 +72,8 @@
 -      "+test=resets",
 +      "+test=resets,reset_edge,reset_reads",
        "+test=faults",
-       "+test=wakeups"
+-      "+test=wakeups"
++      "+test=wakeups,watchdog"
      ]
    },
    "spec": "doc/interface.rst",
