@@ -322,3 +322,78 @@ D5   Revision B's method copies a changed      low      Every change that the co
 ==== ========================================= ======== ============================================================ ==============================================
 
 Found sound: the guard's logic itself.
+
+
+Revision E
+----------
+
+Revision E (the ports gated by the core reset, no flush from an error caused
+during a flush, the ``rst_n`` length of the register port's handshake, and
+``scan_en`` timed, laid out anew at both grades) was reviewed against the
+requirements and the plan's Resets and Revision E sections, with the
+handshake worked nanosecond by nanosecond at both grades, each error kind
+worked through the last cycles of a flush, and the ``scan_en`` budgets
+recomputed. Thirteen faults were claimed. Two were rejected with the reason
+given, one is left open, and the rest were fixed in the plan, the RTL
+patches or the interface before the layouts that the last column names.
+
+==== ========================================= ======== ============================================================ ==============================================
+item failing case                              severity fix                                                          covered by
+==== ========================================= ======== ============================================================ ==============================================
+E1   The ``rst_n`` derivation lets ``done``    low      The derivation counts two cycles (the logic takes the reset  ``test=reset_reads`` at 32 cycles, 1.176 and
+     clear at the first edge after ``rst_n``            one edge after the ports) and needs 23.5 ns at 850 MHz and   1.000 ns; ``scripts/regport_reset.sh``
+     falls, but only one period is bounded, so          23 ns at 1 GHz. 32 cycles stand, with 14 and 9 ns of
+     it can clear almost two periods later.             margin.
+E2   The plan says every register has a        medium   Rejected for the RTL: ``result`` has no reset, since it is   ``test=reset_reads`` (a read returns the value
+     synchronous reset, so ``result`` would             sampled only under ``done``. The plan now says so.            before the reset or the reset value)
+     be cleared by ``rst_n`` and a read
+     acknowledged after the reset would
+     return 0.
+E3   A write performed just before ``rst_n``   low      The interface gives that window: an access performed up to   the interface's Resets section; the bench's
+     falls can be acknowledged 20 to 30 ns              two ``clk`` cycles after ``rst_n`` falls can still be        ``test=reset_reads`` accepts it and checks
+     into the reset, after the reset has                acknowledged with the data of that performance, and a write  that such a write is not performed again
+     cleared it.                                        so acknowledged is then cleared.
+E4   Gating the ports and resetting the logic  high     The ports close from the synchronizer's own stage as         ``test=reset_edge``; sign-off ``slack`` (the
+     are each bounded to one period, but                ``rst_n`` falls, and the top's logic takes the reset one     bound on every path from ``rst_n``); sign-off
+     nothing orders them: with ``rst_n``                edge later, at the same edge as the slices, so every edge    ``crossings``
+     falling 600 ps before an edge the D0               that resets the logic has the ports low with their budget
+     register is cleared at that edge while             met, and a transfer at the edge before it is taken into
+     ``disp_ready`` still reaches rename high.          logic not yet in reset.
+E5   ``cmpl_*`` has no ready: completions of   medium   None under revision E, whose changes do not touch it. Left   none; listed under the README's open items
+     ops issued before ``rst_n`` alone arrive           open.
+     after it and are count errors, each
+     costing a flush.
+E6   The path from ``rst_n`` to                low      It is one of the paths from ``rst_n`` that the constraints   sign-off ``slack`` of both tops
+     ``issue_valid`` of the far slices at 1             bound to one period with the output budget, and sign-off
+     GHz is not derived.                                times it.
+E7   With ``report_only`` set, a watchdog      medium   Revision E's deferred flag is set only by a lost wakeup      ``test=report_flush`` at 1 GHz (the expiry
+     that expires in the cycle of                       whose cause saw the flush unit idle, two cycles before its   swept from three cycles before ``flush_ack``
+     ``flush_ack`` sets the deferred flag               capture.                                                     to three after)
+     after the flush cleared it, so a later
+     clear of ``report_only`` flushes an
+     entry that the flush already removed.
+E8   A completion with bad parity in the last  high     Rejected: the end of every flush sets the scoreboard to all  ``test=flush_end`` (completion parity errors in
+     cycle of a flush is only counted, so its           ones (Vilaine-IQ interface, Readiness), so no bit is left    the last cycles of a flush are counted and
+     tag's bit is never set and its consumers           waiting, and an error during a flush was only counted in     start no flush)
+     wait for ever.                                     every revision.
+E9   ``scan_en`` cannot meet 45% at 1 GHz:     medium   The slice rebuilds its ``scan_en`` tree after placement      sign-off ``slack`` of both slices and tops;
+     the root gate takes the clock a tree               repair, its root gate is SLVT and its tree LVT, and at 1     ``scripts/flat_timing.sh``
+     early and the top's wire takes 300 ps.             GHz its share of the budget is 100 ps larger, taken from the
+                                                        top's, whose tree reaches the farthest slice in 172 ps.
+E10  With ``scan_en`` timed, every flop is on  low      Sign-off's ``clocks`` check holds the port registers to the  sign-off ``clocks`` of all four configurations
+     a port path, so the 30 ps rule on port             mean arrival and was run on all four levels.
+     registers would bind the whole tree.
+E11  ``eco/reve_*.patch`` also matches the     low      The plan lists each file.                                    the make rules in ``tools/sources.mk``
+     1 GHz patches.
+E12  The top's own full-load power target of   low      Restored in the plan's targets.                              ``scripts/power_ratio.sh`` on ``viq_top_reve``
+     revision D is missing.
+E13  Laying out the 1 GHz grade anew drops     medium   The plan says that its base layers are not kept, and why:    the plan's Revision E section
+     revision C's frozen base layers without            the flow reads the changed constraints at every stage.
+     saying so.
+E14  The pins come from a dump of a top that   low      ``kept_pins.def`` is written by ``scripts/kept_pins.sh``     the run record's comparison of both tops'
+     the head cannot build, and the 1 GHz top           from revision B's routed top at release 1.5, and both new    pins with revision B's
+     is checked only against the 850 MHz one.           tops' pins were compared with that top's once.
+==== ========================================= ======== ============================================================ ==============================================
+
+Found sound: the 32-cycle bound, the ``reg_rst_n`` length, the port budgets,
+the two-cycle depth of every error source, and the release of the reset.

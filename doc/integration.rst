@@ -4,8 +4,9 @@ Vilaine-IQ integration
 ``viq_top`` is handed to chip integration as one hard block in ASAP7. It
 holds eight placed instances of the hardened slice ``viq_slice`` and the
 top's own logic on the spine between them, runs from one supply (``VDD``,
-``VSS``) fed at its own bumps, and takes two clocks, ``clk`` at 850 MHz and
-``reg_clk`` at 100 MHz. Every signal pin is on the block's edge. The
+``VSS``) fed at its own bumps, and takes two clocks, ``clk`` at 850 MHz (1
+GHz in the faster grade) and ``reg_clk`` at 100 MHz. The hand-off of both
+grades is revision E (Revision E below). Every signal pin is on the block's edge. The
 behaviour at the ports is specified in Vilaine-IQ interface, and the
 floorplan and budgets are derived in Vilaine-IQ plan.
 
@@ -259,20 +260,18 @@ during and after reset, are given in Vilaine-IQ interface, Resets.
 ============== ============ ===================== ===================================== ======================
 reset          domain       minimum length        func                                  shift
 ============== ============ ===================== ===================================== ======================
-``rst_n``      ``clk``      8 ``clk`` cycles      bounded to 1176 ps, no hold check     4.5 ns on ``clk``
+``rst_n``      ``clk``      32 ``clk`` cycles     bounded to one period, no hold check  4.5 ns on ``clk``
 ``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles  bounded to 10 ns, no hold check       4.5 ns on ``reg_clk``
 ============== ============ ===================== ===================================== ======================
 
-Order of release. Revision D, the 850 MHz hand-off, and the 1 GHz grade
-(with revision C on it) take no register access while the ``reg_clk`` side
-is in reset (Vilaine-IQ interface, Resets), so the two resets may be
-released in any order. Release 1.1's top and revision B lack that guard:
-from power-up, a ``clk`` side that leaves reset before ``reg_clk`` has had a
-rising edge with ``reg_rst_n`` low can perform a register write of random
-content left in the ``reg_clk`` side's request register. There, apply
-``reg_rst_n`` with ``reg_clk`` running for at least one rising edge before
-``rst_n`` is released. This order applies to those two only, and revision D
-supersedes both at 850 MHz.
+The bound on ``rst_n`` covers its paths to ``disp_ready``, ``issue_valid``
+and ``flush_req``, which the reset gates as it falls, so that they are low
+at every edge that rename, execution and the recovery unit sample a period
+or more after ``rst_n`` falls at the pin. ``rst_n`` is held 32 cycles
+because of the register port's handshake (Vilaine-IQ plan, Resets), with
+``reg_clk`` running. Revision E takes no register access while the
+``reg_clk`` side is in reset (Vilaine-IQ interface, Resets), so the two
+resets may be released in any order.
 
 In ``scan_mode`` both synchronizers are bypassed and the tester drives the
 resets as clocked inputs. Their removal checks in ``shift`` are met by delay
@@ -471,17 +470,15 @@ Hand-off
 
 ``make handoff`` copies the hand-off of each grade from the finished layouts
 of the sign-off run into ``build/handoff/views/``, one folder for each level:
-``viq_slice`` with revision D's top (``viq_top_revd``) at 850 MHz, and
-``viq_slice_1g`` with revision C's top (``viq_top_1g_revc``) at 1 GHz. A
-manifest lists every file with its size and checksum, the commit, and the
-layouts it came from. ``make handoff-superseded`` writes release 1.1's top
-and revision B in the same way. Neither rebuilds a layout, so ``make
-signoff`` comes first.
+``viq_slice`` with revision E's top (``viq_top_reve``) at 850 MHz, and
+``viq_slice_1g`` with ``viq_top_1g_reve`` at 1 GHz. A manifest lists every
+file with its size and checksum, the commit, and the layouts it came from.
+It rebuilds no layout, so ``make signoff`` comes first.
 
 =============================== ======================================== ==========================================
 item                            level                                    corners or modes
 =============================== ======================================== ==========================================
-routed database                 ``viq_top_revd``, ``viq_top_1g_revc``,
+routed database                 ``viq_top_reve``, ``viq_top_1g_reve``,
                                 ``viq_slice``, ``viq_slice_1g``
 GDS                             each top with its slices merged in,
                                 each slice
@@ -652,28 +649,58 @@ more synchronizer flops, which lie on no chain and sit on
 register port's request synchronizer.
 
 
+Revision E
+----------
+
+Revision E is the hand-off of both grades: revision D at 850 MHz and
+revision C at 1 GHz, each with the changes below (Vilaine-IQ plan, Revision
+E), laid out anew at both levels. The outline, the ports, and every signal
+pin's layer, shape and place are revision B's, so each grade drops into the
+chip where its earlier hand-off stood; the 1 GHz top's sign-off checks its
+pins and outline against the 850 MHz top's (``[frozen]``), and both tops'
+pins were compared with revision B's routed top (Vilaine-IQ runs, revision
+E). The 850 MHz slice keeps its outline. The 1 GHz slice, sized from its
+own synthesis at 52%, is 71.928 x 60.750 um (71.874 before), which leaves
+channels of 2.2 um between the slices of a row.
+
+======================================= =================================================================================
+item                                    revision E
+======================================= =================================================================================
+``rst_n`` minimum length                32 ``clk`` cycles (8 before), with ``reg_clk`` running
+``disp_ready``, ``issue_valid``,        low as ``rst_n`` falls, within the ``clk`` period less the output budget, not at
+``flush_req`` under ``rst_n``           the first edge with ``rst_n`` low
+an error caused during a flush          counted, with no flush, also when it reaches the error unit after the flush
+``scan_en``                             timed in ``func`` and ``shift`` against its budget at both levels; the slice's
+                                        views carry its setup and hold arcs
+views to take                           ``build/handoff/views/viq_top_reve`` with ``viq_slice``, and
+                                        ``viq_top_1g_reve`` with ``viq_slice_1g``
+sign-off configurations                 ``viq_top_reve``, ``viq_slice``, ``viq_top_1g_reve``, ``viq_slice_1g``
+======================================= =================================================================================
+
+Take the views of both levels of a grade together, since every level was
+laid out anew. The file names carry the configuration's name, but the
+designs inside are ``viq_top`` and ``viq_slice``. Test patterns must come
+from revision E's netlists, since the chains were stitched anew.
+
+
 Open items
 ----------
 
-* Every configuration gave SIGNOFF PASS with ``--release`` in run 65, the
-  clean checkout of release 1.5, revision D among them. The items below
-  stand open as the project's own rows in ``signoff/pending``.
-* Since ``scan_en`` is timed (run 67), the 1 GHz slice misses setup at SS
-  by 35.6 ps on its paths to the root clock gate, the inferred gates and the
-  scan flops, and its functional paths end at -33.8 ps. The 850 MHz slice
-  meets them with +39.5 ps. The row stands in ``signoff/pending``.
-* ``scripts/regport_powerup.sh`` fails on release 1.1's top and on revision
-  B, which keep the register port's power-up fault. ``make signoff`` prints
-  and records that failure (``regport_powerup_850``), and its exit status
-  rests on the hand-off configurations.
-* Global routing leaves both levels over the router's reserved capacity
-  before detailed routing (run 45): the top by 391 tracks on 330 gcell
-  edges, all horizontal and in the middle of the spine between x = 140 and
-  240 um, where the placement density of 0.42 gathers the top's logic, and
-  the slice by 4 tracks at the two south corners of its keep-out, whose
-  gcells the keep-out partly covers. Detailed routing closed both levels
-  with no violation. At a density of 0.32 the top left 39 to 58 tracks, for
-  about 1,000 more cells. The item stands in ``signoff/pending``.
+* Revision E's four configurations were signed off with ``--release`` in
+  run 69 on the working build, not from a clean checkout (Vilaine-IQ runs,
+  revision E). The items below stand open, and those that miss a target
+  are rows of ``signoff/pending``.
+* At 1 GHz the boundary register skew at SS is 34.7 ps against the 30 ps of
+  the budgets (``boundary_skew_1g``): the slice's clock tree, now of LVT
+  buffers, clocks its boundary registers about 20 ps before the top's.
+* Completions of ops issued before ``rst_n`` alone that arrive after it are
+  count errors, each costing a flush, unless execution is reset with the
+  block.
+* Global routing leaves both 850 MHz levels over the router's reserved
+  capacity before detailed routing (run 69): the top by 102 tracks (166 at
+  its first route) and the slice by 3 tracks at the south corners of its
+  keep-out. The 1 GHz levels end 8 and 1 over. Detailed routing closed every
+  level with no violation.
 * The dispatch registers' root clock gate ``u_d0_gate`` stays open at idle,
   because its enable holds ``disp_ready[0]``. Its branch draws 0.204 mW, 0.52%
   of full-load power (run 45), and closing it would put the ``disp_valid``

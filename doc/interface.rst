@@ -115,7 +115,15 @@ B           850 MHz revision A plus ``ERR_KINDS`` at 0x07                   an E
                     release 1.4                                             levels
 C           1 GHz   the 1 GHz grade plus ``report_only``                    a metal-only ECO of the 1 GHz grade's routed top
 D           850 MHz revision B plus the register port's reset guard         an ECO of revision B's routed top
+E           850 MHz revision D with the ports gated by the core reset, no   laid out anew at both levels, with revision B's
+                    flush from an error caused during a flush, and the      pins
+                    ``rst_n`` length of the register port's handshake
+E           1 GHz   revision C with the same changes                        laid out anew at both levels, with revision B's
+                                                                            pins
 =========== ======= ======================================================= ===============================================
+
+Revision E is the hand-off of both grades. Where this document gives a rule
+of revisions A to D that revision E changes, it says so.
 
 
 Dispatch
@@ -257,7 +265,11 @@ An entry that is still not selectable after that cycle may raise one.
 
 The first error after the error log was cleared is recorded in ``ERR_LOG``;
 later errors increment ``ERR_COUNT``. Every error also raises a flush, unless
-a flush is already under way, in which case it is only counted. In revision C
+a flush is under way in the cycle of its cause (the transfer, completion,
+issue, select or scrub that it concerns), in which case it is only counted.
+A flush is under way from the cycle in which ``flush_req`` rises to the one
+in which the scoreboard is set at the end of step 3. In revisions A to D an
+error caused in the last two cycles of a flush raised a second one. In revision C
 a lost wakeup can be deferred instead (`Report-only lost-wakeup check
 (revision C)`_). The flush runs as follows.
 
@@ -309,7 +321,7 @@ address   name             access reset   fields
 0x00      ``WD_COUNT``     RW     0x20    7:0 lost-wakeup limit in cycles; a value below 4 is stored as 4; a
                                           count that has passed a newly written limit fires when it next
                                           reaches it, up to 256 cycles later; 8 ``report_only`` (revision C
-                                          only)
+                                          and revision E at 1 GHz only)
 0x01      ``DISP_ENABLE``  RW     0xFF    7:0 slice i may receive dispatched ops
 0x02      ``GATE_FORCE``   RW     0x000   7:0 keep slice i's root clock gate open; 8 keep the top's gates open
 0x03      ``ERR_LOG``      RW1    0       0 valid, 3:1 kind, 6:4 slice, 11:7 entry, 19:12 ``rob_id``; a write of
@@ -324,9 +336,9 @@ address   name             access reset   fields
 Unlisted addresses read as zero and ignore writes, and are acknowledged.
 Release 1.1 (revision A) has no ``ERR_KINDS``: there 0x07 is unlisted, reads
 as zero and ignores writes. Revision B is described under `Error kinds
-record (revision B)`_. Revisions A, B and D have no ``report_only``, so bit
-8 of ``WD_COUNT`` reads as zero there and a write to it is ignored. Revision
-C is described under `Report-only lost-wakeup check (revision C)`_.
+record (revision B)`_. Revisions A, B and D and revision E at 850 MHz have
+no ``report_only``, so bit 8 of ``WD_COUNT`` reads as zero there and a write
+to it is ignored. Revision C is described under `Report-only lost-wakeup check (revision C)`_.
 Unlisted bits read as zero. In ``ERR_LOG``, the slice and entry fields are
 zero for kinds 1, 2 and 5, and ``rob_id`` is zero for kinds 2 and 5. For kind
 1 the slice field is zero and ``rob_id`` is the op's. For kind 4, the entry
@@ -449,9 +461,11 @@ high.
 | a deferred kind 6 in the cycle in which a flush reaches | the flag stays clear, since the flush frees the entry;    |
 | the slices                                              | ``ERR_KINDS`` gets bit 6                                  |
 +---------------------------------------------------------+-----------------------------------------------------------+
-| a lost wakeup whose report is taken after the flush has | deferred as any other: the flag is set although the flush |
-| reached the slices (a watchdog that expires in the      | has freed the entry, so a later clear of ``report_only``  |
-| cycle in which the flush is taken, or in the next)      | takes a kind-6 error with zero fields and flushes         |
+| a lost wakeup whose report is taken after the flush has | revision C: deferred as any other, so the flag is set     |
+| reached the slices (a watchdog that expires in the      | although the flush has freed the entry, and a later clear |
+| cycle in which the flush is taken, or in the next)      | of ``report_only`` takes a kind-6 error with zero fields  |
+|                                                         | and flushes; revision E: its cause lies in the flush, so  |
+|                                                         | it sets ``ERR_KINDS`` bit 6 but not the flag              |
 +---------------------------------------------------------+-----------------------------------------------------------+
 | the flag set, ``report_only`` 0, and another error      | the other error is logged or counted, and flushed, as in  |
 | taken in that cycle                                     | revision B; the flag stays set until that flush reaches   |
@@ -501,7 +515,8 @@ appears at the next read, in the same way as for ``ERR_LOG`` and
 Report-only lost-wakeup check (revision C)
 ------------------------------------------
 
-Revision C is made on the 1 GHz grade only. It adds the field
+Revision C is made on the 1 GHz grade only, and revision E at 1 GHz keeps
+it. It adds the field
 ``report_only`` at bit 8 of ``WD_COUNT``, which is read and written together
 with the limit. ``rst_n`` resets it to 0, and ``reg_rst_n`` alone leaves it
 unchanged. It serves a workload on which the lost-wakeup check fires although
@@ -548,7 +563,7 @@ synchronizer in their own domain, with the clock running.
 ================ =============== ==========================================================================
 reset            minimum length  what it clears
 ================ =============== ==========================================================================
-``rst_n``        8 ``clk``       every entry, issue register, pipeline valid, counter, the error log, the
+``rst_n``        32 ``clk``      every entry, issue register, pipeline valid, counter, the error log, the
                  cycles          flush, the registers to their reset values and the ``clk`` side of the
                                  register port; the scoreboard is set to all ones
 ``reg_rst_n``    4 ``reg_clk``   the ``reg_clk`` side of the register port: ``reg_ack`` low, the request
@@ -556,7 +571,13 @@ reset            minimum length  what it clears
 ================ =============== ==========================================================================
 
 While ``rst_n`` is low and for one cycle after its release is synchronized,
-``disp_ready``, ``issue_valid`` and ``flush_req`` are low. ``cmpl_valid`` and
+``disp_ready``, ``issue_valid`` and ``flush_req`` are low. They follow
+``rst_n`` low through its synchronizer's asynchronous assertion, without
+waiting for an edge of ``clk``, and reach the pins within the ``clk`` period
+less their output budget after ``rst_n`` falls at its pin (646 ps at 850 MHz,
+470 ps at 1 GHz), so an edge at which ``rst_n`` has been low that long takes
+no transfer. In revisions A to D they fell only at the first edge with
+``rst_n`` low, and a group could transfer at that edge. ``cmpl_valid`` and
 ``flush_ack`` are ignored while ``rst_n`` is low and up to the second cycle
 after ``rst_n`` rises, and are taken from the third. The first dispatch can
 transfer in the fourth cycle after ``rst_n`` rises.
@@ -573,6 +594,12 @@ A reset of one domain alone:
   not reached the ``reg_clk`` side is performed once, after the ``clk`` side
   leaves reset, on the reset register values. An access already
   acknowledged is complete, and ``reg_ack`` holds until ``reg_req`` falls.
+  An access performed up to two ``clk`` cycles after ``rst_n`` falls can
+  still be acknowledged, up to two ``reg_clk`` edges later, with the data of
+  that performance; a write so acknowledged is then cleared by the reset.
+  This needs ``reg_clk`` running and ``rst_n`` held its minimum of 32 cycles,
+  which revisions A to D gave as 8: shorter, the ``clk`` side could perform
+  the access again while the ``reg_clk`` side took the data of the first.
 * ``reg_rst_n`` alone during an access: ``reg_ack`` is low from the first
   rising edge of ``reg_clk`` with ``reg_rst_n`` low (while ``reg_clk`` is
   idle it keeps its value) and the access is abandoned. A write may or may not have taken effect. The next
@@ -580,7 +607,7 @@ A reset of one domain alone:
   abandoned one has fallen there, so it cannot take a stale acknowledge.
 * The host must not raise ``reg_req`` while ``reg_rst_n`` is low.
 
-Register port from power-up (1 GHz grade, revision C and revision D only):
+Register port from power-up (1 GHz grade, revisions C, D and E only):
 the ``clk`` side takes no request while the ``reg_clk`` side is in reset, as
 it sees that side's reset synchronizer (its second stage, ahead of the scan
 bypass) through a two-flop synchronizer into ``clk``.

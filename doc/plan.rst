@@ -217,16 +217,38 @@ Both resets are asserted asynchronously into a reset synchronizer of their
 own domain and released through it. Below the synchronizer every register
 has a synchronous reset, because the library's scan flip-flops have none. The
 top registers a copy of the synchronized core reset for each slice, so the
-slices leave reset one cycle after the top.
+slices leave reset one cycle after the top. The synchronizer's output falls
+as ``rst_n`` falls, and ``disp_ready``, ``flush_req`` and ``issue_valid`` are
+gated by it at once. The top's own logic takes the reset one edge later,
+from the synchronizer's output ORed with a registered copy of it, at the same
+edge as the slices, and leaves it without delay. The constraints bound every
+path from ``rst_n`` to one ``clk`` period, these outputs' budget included, so
+the three outputs are low at the pins, with their budget met, at every edge
+at which the logic behind them is reset, and a transfer taken at the edge
+before is taken into logic that is not yet in reset. ``result``, the
+register port's read data on the ``clk`` side, has no reset, since it is
+sampled only under ``done``.
 
 The minimum lengths in Vilaine-IQ interface, Resets, follow from the deepest
-path that each reset must clear. ``rst_n`` needs two cycles through its
-synchronizer, one for the slices' reset register, one edge with the slices'
-root gates open (the gates are open in reset) and one for the registered
-``cfg_*`` copies, so five edges with ``rst_n`` low clear everything. Eight
-cycles leave three cycles of margin for the asynchronous assertion landing
-just after an edge. ``reg_rst_n`` needs two edges through its synchronizer
-and one to clear the four-phase state, so four cycles leave one of margin.
+path and the handshake that each reset must clear. Inside the ``clk`` domain
+``rst_n`` needs two cycles through its synchronizer, one for the slices'
+reset register, one edge with the slices' root gates open (the gates are
+open in reset) and one for the registered ``cfg_*`` copies, so five edges
+with ``rst_n`` low clear it. The register port's handshake needs more. A
+``done`` that the ``reg_clk`` side's synchronizer takes before the reset
+clears it (up to two ``clk`` cycles after ``rst_n`` falls, since the logic
+takes the reset at the second edge) is loaded into ``reg_rdata`` two
+``reg_clk`` edges later, 20 ns, and the request's fall then reaches ``clk``
+within three cycles. The ``clk`` side must not perform the access again, and
+so rewrite ``result``, before that, and it can start an access two cycles
+after ``rst_n`` rises. So ``rst_n`` must stay low for more than 20 ns and
+three cycles: 23.5 ns at 850 MHz, 23 ns at 1 GHz. 32 cycles (37.6 ns and 32
+ns) leave 14 ns and 9 ns of margin. Held
+that long, ``result`` is stable whenever ``reg_rdata`` samples it, and an
+access is either acknowledged with the data read before the reset or
+performed once after it. ``reg_rst_n`` needs two edges through its
+synchronizer and one to clear the four-phase state, so four cycles leave one
+of margin.
 The ``clk`` side keeps no state of an access beyond its request synchronizer,
 so a core reset alone leaves the request level to be sampled again and the
 access performed once after reset, and a register-port reset alone leaves the
@@ -927,10 +949,84 @@ four-state and random-start runs. Every project script must pass on it,
 ``scripts/regport_powerup.sh`` included, and equivalence must prove its
 routed netlist equal to its RTL.
 
-``make signoff`` still builds, signs off and checks release 1.1's top and
-revision B. The power-up script fails on both by design, and the run prints
-and records that failure, which stays listed in ``signoff/pending`` naming
-both. Its exit status is decided by sign-off of
-all seven configurations and by the project's scripts on the hand-off
-configurations (``viq_slice``, ``viq_top_revd``, ``viq_slice_1g`` and
-``viq_top_1g_revc``).
+Revision D's ECO is run by ``make revd-layout`` at release 1.5 (tag
+``v1.5``), where ``make signoff`` also builds release 1.1's top, revision B
+and the 1 GHz base with revision C. Revision E replaces all of them.
+
+
+Revision E
+----------
+
+Revision E is the hand-off of both grades: revision D at 850 MHz and
+revision C at 1 GHz, each with four changes, laid out anew at both levels.
+
+* The ports are gated by the core reset (Resets above), so that no group is
+  accepted, issued or flushed at the edge whose synchronous reset clears the
+  logic behind it.
+* An error whose cause lies in a cycle of a flush starts no flush. Every
+  error source reaches the error unit's flush register two cycles after its
+  cause: a dispatch parity error through the D0 register and the parity
+  register, a completion parity error through the completion register and
+  its delay to rank with dispatch errors, a count error through the
+  completion or issue register and the count register, and a slice's error
+  through its own error register and the top's capture. The error unit
+  delays the flush unit's idle state by two cycles and starts a flush only
+  for an error whose cause saw it idle. An error that reaches the flush
+  register while the unit is busy joins the flush under way, as before.
+  Revision C's deferred flag is set only by a lost wakeup whose cause saw
+  the unit idle (an entry that expires inside a flush is freed by it), and
+  its deferred error is taken, and judged by the idle state, in its own
+  cycle.
+* ``rst_n`` is held at least 32 ``clk`` cycles, long enough for the
+  register port's handshake (Resets above).
+* ``scan_en`` is timed. Sign-off's modes no longer hold it by case analysis,
+  the flow constrains it as the other scan inputs, and the slice's timing
+  views carry its arcs, so that its budget in the integration notes is
+  checked at both levels. At the top it enables chains of both clocks, so it
+  takes the 45% of each, and its launch on one clock into the other's
+  registers is bounded as a crossing. The slice rebuilds its ``scan_en``
+  tree after placement repair and takes the clock gates' early clock into
+  account (Vilaine-IQ runs, scan enable timing). At 1 GHz the slice's share of
+  the scan budget grows by 100 ps, taken from the top's 300, since the top's
+  tree reaches the farthest slice in 172 ps at SS.
+
+The last change alters the flow's constraints of both levels, and the flow
+reads them at every stage, so both slices and both tops are laid out again
+with the same scripts. The 1 GHz grade's base layers are therefore not kept:
+its spare cells are placed again by the same script, ready for later
+metal-only changes, and revision C's change is part of the new netlist. Each top
+keeps revision B's outline and pins, which ``flow/viq_top/kept_pins.def``
+holds (written by ``scripts/kept_pins.sh`` from revision B's routed top at
+release 1.5), so each hand-off drops into the same chip as before. The
+pins of both new tops are compared with that top's once, in the run record.
+The ECO scripts of revisions B, C and D and their patches stay in the tree
+and run at release 1.5.
+
+========================== ===================================== ==========================================
+item                       850 MHz                               1 GHz
+========================== ===================================== ==========================================
+sources                    ``build/reve/source``: revision D's   ``build/reve_1g/source``: revision C's
+                           copy with ``eco/reve_rtl.patch``,     copy with ``eco/reve_1g_rtl.patch``,
+                           ``reve_bench.patch`` and              ``reve_1g_bench.patch`` and
+                           ``reve_design.patch``                 ``reve_1g_design.patch``
+layouts                    ``build/slice``, ``build/top``        ``build/slice_1g``, ``build/top_1g``
+configurations             ``viq_slice``, ``viq_top_reve``       ``viq_slice_1g``, ``viq_top_1g_reve``
+limits                     ``viq_slice.limits.toml``,            ``viq_slice_1g.limits.toml``,
+                           ``viq_top.limits.toml``               ``viq_top_1g.limits.toml``
+========================== ===================================== ==========================================
+
+The RTL patches of the two grades differ only where revision C's error unit
+differs. The bench patches add a test for each change. ``viq_top_1g_reve``
+keeps a ``[frozen]`` table against the 850 MHz top that holds ports, pins,
+pin order and outline.
+
+Revision E must meet the targets of the hand-off it replaces, measured the
+same way: SIGNOFF PASS with the release bars at the four configurations,
+setup at least +30 ps at 850 MHz and at least 0 at 1 GHz, hold at least +5.0
+ps at SS and FF at both levels and in flat timing, boundary register skew at
+most 30 ps, the SLVT share, idle and partial power, the top's own full-load
+power at 850 MHz at least 10% below release 1.0's 13.389 mW, the static
+drop, every
+chain shifted intact, the four-state, random-start and power-up runs, and
+every other project script. ``make signoff`` builds, signs off and checks
+these four configurations and no other.
