@@ -67,11 +67,12 @@ FORCE:
 
 # A stamp holds a hash of its inputs' content and settings, and is rewritten
 # only when they change, so a step reruns for a changed input and never for a
-# newer date alone.
+# newer date alone. The hash goes to a file of the shell's own, since two
+# makes that share a source copy can check one stamp at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); $(2); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # synthesis, one netlist a level
