@@ -42,7 +42,7 @@ ci-function-top-1g: reve-1g-source
 	  --out $(OUT)/viq_top_1g_reve.function
 
 # slice to placement, its targets, equivalence, and early sign-off of both levels
-ci-layout: slice-place-report slice-placed slice-eqcheck
+ci-layout: reve-source slice-place-report slice-placed slice-eqcheck
 	$(MAKE) own-checks-test
 	scripts/check_floorplan.sh slice $(SLICE_PLACED_DEF) --netlist $(slice_NETLIST)
 	$(SIGNOFF) run signoff/viq_slice.toml --early $(SLICE_PLACED_DEF) -j $(SIGNOFF_CORES) --out $(OUT)/viq_slice.early
@@ -53,7 +53,7 @@ ci-layout: slice-place-report slice-placed slice-eqcheck
 # sign-off of both its levels
 SLICE_1G_PLACED_DEF = $(BUILD_DIR)/slice_1g/viq_slice_placed.def
 
-ci-layout-1g: revb-source
+ci-layout-1g: reve-1g-source
 	$(MAKE) GRADE=1g slice-place-report slice-placed slice-eqcheck
 	scripts/check_floorplan.sh slice $(SLICE_1G_PLACED_DEF) --config flow/viq_slice/config_1g.mk \
 	  --netlist $(BUILD_DIR)/slice_1g/synth/viq_slice.v --log $(BUILD_DIR)/checks/viq_slice_1g.floorplan.log
