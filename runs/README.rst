@@ -98,6 +98,12 @@ run level      commit  stage                   WNS     TNS      hold (SS/FF)   o
 66  slice_1g   2e115a0 timing, scan_en timed   -169.4  -99,570  +3.4 / +0.7    \-       \-    \-        scan_enable.rst
 67  viq_slice  69a2fe8 timing, scan_en tree    +39.5   0        +28.9 / +8.0   4        0     2,454     scan_enable.rst
 67  slice_1g   69a2fe8 timing, scan_en tree    -35.6   -63,720  +12.9 / +5.6   1        0     2,565     scan_enable.rst
+68  top_reve   d866de2 first layout, sign-off  +68.8   0        \- / +9.6      \-       0     3,108     reve.rst
+68  top_1g_e   d866de2 first layout, sign-off  +4.4    0        \- / +10.2     \-       0     \-        reve.rst
+69  viq_slice  c54e4d2 revision E, PASS        +39.5   0        +28.9 / +8.0   3        0     2,432     reve.rst
+69  top_reve   c54e4d2 revision E, PASS        +60.5   0        +28.9 / +10.9  102      0     3,075     reve.rst
+69  slice_1g   c54e4d2 revision E, PASS        +25.8   0        +28.2 / +9.6   1        0     2,578     reve.rst
+69  top_1g_e   c54e4d2 revision E, PASS        +14.6   0        +33.4 / +13.6  8        0     3,112     reve.rst
 === ========== ======= ======================= ======= ======== ============== ======== ===== ========= ======================
 
 Runs 66 and 67 are the slices of both grades on the working build, judged
@@ -120,6 +126,13 @@ working build at the commits from ad84740 to the one that recorded it
 (Vilaine-IQ runs, the register port from power-up). Its global-route rows
 are placements tried on copies of the build; the ECO's nine tries are in
 that record.
+
+Runs 68 and 69 are revision E on the working build. Run 68 is its first
+layout of both tops on release 1.5's constraints, whose sign-off failed
+``crossings`` and ``record`` (its cell area at 1 GHz was not kept). Run 69
+is both grades laid out from the sources and scripts of the commits up to
+c54e4d2, signed off with ``--record`` and then with ``--release``;
+``top_reve`` is ``viq_top_reve`` and ``top_1g_e`` ``viq_top_1g_reve``.
 
 Run 64 is revision D's ECO and its sign-off on the working build, at the
 commits from 3ed1d00 to 6307980; its full run passed every check but the

@@ -6,18 +6,18 @@ viq_slice,bench_issue_per_cycle,6
 viq_slice,bench_load_from_ns,259.308
 viq_slice,bench_load_to_ns,1729.31
 viq_slice,bench_partial_issue_per_cycle,2
-viq_slice,cell_area_um2,2501.26
+viq_slice,cell_area_um2,2431.64
 viq_slice,core_area_um2,4074
 viq_slice,die_area_um2,4354.4
 viq_slice,excepted_endpoints,0
-viq_slice,exceptions,4
-viq_slice,hold_slack_ns,0.01119
+viq_slice,exceptions,2
+viq_slice,hold_slack_ns,0.008006
 viq_slice,period_ns,1.176
-viq_slice,power_mw,3.12207
-viq_slice,setup_slack_ns,0.034253
-viq_slice,synth_cells,13772
-viq_slice,timed_endpoints,11282
-viq_slice,wire_length_um,126560
+viq_slice,power_mw,2.93541
+viq_slice,setup_slack_ns,0.039495
+viq_slice,synth_cells,13989
+viq_slice,timed_endpoints,16976
+viq_slice,wire_length_um,122072
 viq_slice_1g,bench_cross_slice_wakeup_cycles,4
 viq_slice_1g,bench_cycles,1584
 viq_slice_1g,bench_dispatch_per_cycle,6
@@ -25,18 +25,18 @@ viq_slice_1g,bench_issue_per_cycle,6
 viq_slice_1g,bench_load_from_ns,259.308
 viq_slice_1g,bench_load_to_ns,1729.31
 viq_slice_1g,bench_partial_issue_per_cycle,2
-viq_slice_1g,cell_area_um2,2680.98
-viq_slice_1g,core_area_um2,4084.54
-viq_slice_1g,die_area_um2,4366.35
+viq_slice_1g,cell_area_um2,2578.15
+viq_slice_1g,core_area_um2,4087.71
+viq_slice_1g,die_area_um2,4369.63
 viq_slice_1g,excepted_endpoints,0
-viq_slice_1g,exceptions,4
-viq_slice_1g,hold_slack_ns,0.009623
+viq_slice_1g,exceptions,2
+viq_slice_1g,hold_slack_ns,0.009641
 viq_slice_1g,period_ns,1
-viq_slice_1g,power_mw,4.49896
-viq_slice_1g,setup_slack_ns,0.005365
-viq_slice_1g,synth_cells,13887
-viq_slice_1g,timed_endpoints,11282
-viq_slice_1g,wire_length_um,138234
+viq_slice_1g,power_mw,3.77419
+viq_slice_1g,setup_slack_ns,0.025839
+viq_slice_1g,synth_cells,13890
+viq_slice_1g,timed_endpoints,16976
+viq_slice_1g,wire_length_um,135868
 viq_top,bench_cross_slice_wakeup_cycles,4
 viq_top,bench_cycles,1584
 viq_top,bench_dispatch_per_cycle,6
@@ -97,6 +97,26 @@ viq_top_1g_revc,setup_slack_ns,0.005894
 viq_top_1g_revc,synth_cells,14911
 viq_top_1g_revc,timed_endpoints,13120
 viq_top_1g_revc,wire_length_um,423049
+viq_top_1g_reve,bench_cross_slice_wakeup_cycles,4
+viq_top_1g_reve,bench_cycles,1584
+viq_top_1g_reve,bench_dispatch_per_cycle,6
+viq_top_1g_reve,bench_issue_per_cycle,6
+viq_top_1g_reve,bench_load_from_ns,259.308
+viq_top_1g_reve,bench_load_to_ns,1729.31
+viq_top_1g_reve,bench_partial_issue_per_cycle,2
+viq_top_1g_reve,cell_area_um2,3112.2
+viq_top_1g_reve,core_area_um2,52825.5
+viq_top_1g_reve,die_area_um2,55460.1
+viq_top_1g_reve,excepted_endpoints,14066
+viq_top_1g_reve,exceptions,14
+viq_top_1g_reve,hold_slack_ns,0.013588
+viq_top_1g_reve,max_delays_ns,11
+viq_top_1g_reve,period_ns,1
+viq_top_1g_reve,power_mw,41.0424
+viq_top_1g_reve,setup_slack_ns,0.014587
+viq_top_1g_reve,synth_cells,15659
+viq_top_1g_reve,timed_endpoints,17697
+viq_top_1g_reve,wire_length_um,419552
 viq_top_revb,bench_cross_slice_wakeup_cycles,4
 viq_top_revb,bench_cycles,1584
 viq_top_revb,bench_dispatch_per_cycle,6
@@ -137,3 +157,23 @@ viq_top_revd,setup_slack_ns,0.069847
 viq_top_revd,synth_cells,14830
 viq_top_revd,timed_endpoints,13108
 viq_top_revd,wire_length_um,434001
+viq_top_reve,bench_cross_slice_wakeup_cycles,4
+viq_top_reve,bench_cycles,1584
+viq_top_reve,bench_dispatch_per_cycle,6
+viq_top_reve,bench_issue_per_cycle,6
+viq_top_reve,bench_load_from_ns,259.308
+viq_top_reve,bench_load_to_ns,1729.31
+viq_top_reve,bench_partial_issue_per_cycle,2
+viq_top_reve,cell_area_um2,3074.94
+viq_top_reve,core_area_um2,52825.5
+viq_top_reve,die_area_um2,55460.1
+viq_top_reve,excepted_endpoints,14114
+viq_top_reve,exceptions,14
+viq_top_reve,hold_slack_ns,0.010927
+viq_top_reve,max_delays_ns,11.176
+viq_top_reve,period_ns,1.176
+viq_top_reve,power_mw,32.8572
+viq_top_reve,setup_slack_ns,0.060487
+viq_top_reve,synth_cells,15439
+viq_top_reve,timed_endpoints,17723
+viq_top_reve,wire_length_um,433315
