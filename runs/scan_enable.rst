@@ -113,8 +113,10 @@ the tree (+12.6 ps), so the scan enables are the cause.
 Closing the grade needs more than the flow: a faster ``scan_en`` trunk at
 the top with the slice's budget derived again from it (the top's share is
 300 ps for 330 um), a stage of ``scan_en`` inside the slice, or LVT scan
-flops (44 against 62 ps of ``SE`` setup). The miss stands in
-``signoff/pending``.
+flops (44 against 62 ps of ``SE`` setup). Run 69 took the first: the top's
+tree reached the farthest slice in 172 ps at SS, so the slice's share at 1
+GHz became the top's 45% plus 200 ps (650 ps), and the slice met setup at SS
+with +25.8 ps (Vilaine-IQ runs, revision E).
 
 
 Placement check
@@ -170,12 +172,14 @@ buffers and inverters over nine levels to 2,327 loads.
 What failed or went unchecked
 -----------------------------
 
-* The 1 GHz slice misses setup at SS by 35.6 ps, above.
+* The 1 GHz slice missed setup at SS by 35.6 ps in run 67, above; run 69
+  closed it with the budget split.
 * Only the timing checks were run. The whole sign-off, the own scripts (scan
   shift, flat timing, power, IR) and ``runs/signoff.csv``, whose figures the
   ``record`` check compares, wait for the next ``make signoff``.
 * The synthesized slices grew with ``scan_en`` timed (13,772 to 13,989 cells
   at 850 MHz, 13,887 to 14,025 at 1 GHz), so the 850 MHz slice starts at
-  52.2% of its fixed core and the 1 GHz outline is 72.090 um wide in place of
-  71.874. The floorplan check passes on both placed slices. The 1 GHz top was
-  not laid out on the wider slice.
+  52.2% of its fixed core and the 1 GHz outline was 72.090 um wide in place
+  of 71.874 in run 67 (71.928 um in run 69, with the 650 ps budget). The
+  floorplan check passes on both placed slices. The 1 GHz top was not laid
+  out on run 67's slice; run 69 laid it out on its own.
