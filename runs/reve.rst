@@ -188,7 +188,10 @@ die is 319.950 x 173.340 um in all three.
 Not run
 -------
 
-* No clean-checkout run of ``make signoff``: run 69 is the working build.
+* No clean-checkout run of ``make signoff``, and not the target as one
+  command: run 69 ran its steps on the working build (the layout targets,
+  ``signoff run`` of each configuration, ``make own-checks-850`` and
+  ``make own-checks-1g``).
 * The reference model of the 1 GHz bench still gets one case wrong that no
   test reaches: a lost wakeup under ``report_only`` whose flush is already
   under way, with ``flush_ack`` after the lost wakeup's due cycle and
