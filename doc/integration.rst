@@ -298,7 +298,10 @@ host sees only ``reg_clk`` timing.
 ``flush_ack``, which the block samples only while ``flush_req`` is high
 (Vilaine-IQ interface, Errors and flush). ``issue_valid`` and ``issue_op``
 are the only outputs not driven straight from a register. Each is a slice's
-issue register routed through the top and masked while a flush is pending.
+issue register routed through the top and masked while a flush is pending,
+and ``issue_valid`` also by the core reset as it is asserted. ``disp_ready``
+and ``flush_req`` are registers gated by the core reset as it is asserted
+(Vilaine-IQ interface, Resets).
 
 
 Port budgets

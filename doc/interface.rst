@@ -82,7 +82,9 @@ port              dir   width     clock     use
 
 Every output is driven from a register, except ``issue_valid`` and
 ``issue_op``, which are each slice's issue register routed through the top and
-masked while a flush is pending. Outputs are defined (not X) from the second
+masked while a flush is pending, and ``issue_valid`` also by the core reset
+as it is asserted. ``disp_ready`` and ``flush_req`` are registers gated by
+the core reset as it is asserted (Resets). Outputs are defined (not X) from the second
 cycle of ``rst_n`` low onwards.
 
 The block is built in two speed grades with the same function, ports, pins
@@ -526,7 +528,8 @@ While ``report_only`` is 1, a lost wakeup (kind 6) is deferred. It is not
 logged in ``ERR_LOG``, not counted in ``ERR_COUNT``, raises no flush and does
 not stop dispatch. It sets bit 6 of ``ERR_KINDS``, in the cycle in which the
 log or the count would have taken it, and an internal deferred flag, which
-cannot be read. A slice reports each lost wakeup once and then holds the
+cannot be read. In revision E a lost wakeup whose cause lies in a flush sets
+bit 6 of ``ERR_KINDS`` but not the flag. A slice reports each lost wakeup once and then holds the
 entry expired, so the op stays in its entry until its sources wake, a flush,
 or reset. Every other kind behaves as in revision B, also in a cycle in which
 it meets a deferred kind 6.
