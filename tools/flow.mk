@@ -236,7 +236,7 @@ $(SLICE_PICTURE): $(slice_DIR)/stamps/picture
 # in a session of its own, from the routed slice with extracted parasitics.
 # Each file is written aside and moved in whole, because the top reads them.
 SLICE_VIEWS = $(slice_DIR)/viq_slice.lef $(slice_DIR)/viq_slice_slow.lib $(slice_DIR)/viq_slice_typical.lib \
-  $(slice_DIR)/viq_slice_fast.lib
+  $(slice_DIR)/viq_slice_fast.lib $(slice_DIR)/viq_slice_slow.insertion $(slice_DIR)/viq_slice_fast.insertion
 TYPICAL_LIBS = $(call asap7_libs,TT)
 VIEW_RUN = RESULTS_DIR=$(SLICE_RESULTS) FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=$(slice_TOP) \
   VIEW_SDC=constraints/viq_slice_views.sdc $(LAYPNR) -no_init -threads $(THREADS) -exit flow/common/write_views.tcl
@@ -248,13 +248,13 @@ $(slice_DIR)/stamps/views: FORCE | $(SLICE_RESULTS)/6_final.odb
 $(SLICE_VIEWS) &: $(slice_DIR)/stamps/views
 	@mkdir -p $(slice_DIR)/views.new
 	VIEW_LIBS='$(SLOW_LIBS)' VIEW_NAME=viq_slice_slow VIEW_LIB=$(slice_DIR)/views.new/viq_slice_slow.lib \
-	  VIEW_LEF=$(slice_DIR)/views.new/viq_slice.lef $(VIEW_RUN) > $(slice_DIR)/views.new/slow.log 2>&1 \
+	  VIEW_INSERTION=$(slice_DIR)/views.new/viq_slice_slow.insertion VIEW_LEF=$(slice_DIR)/views.new/viq_slice.lef $(VIEW_RUN) > $(slice_DIR)/views.new/slow.log 2>&1 \
 	  || { tail -20 $(slice_DIR)/views.new/slow.log; exit 1; }
 	VIEW_LIBS='$(TYPICAL_LIBS)' VIEW_NAME=viq_slice_typical VIEW_LIB=$(slice_DIR)/views.new/viq_slice_typical.lib \
 	  $(VIEW_RUN) > $(slice_DIR)/views.new/typical.log 2>&1 \
 	  || { tail -20 $(slice_DIR)/views.new/typical.log; exit 1; }
 	VIEW_LIBS='$(FAST_LIBS)' VIEW_NAME=viq_slice_fast VIEW_LIB=$(slice_DIR)/views.new/viq_slice_fast.lib \
-	  $(VIEW_RUN) > $(slice_DIR)/views.new/fast.log 2>&1 \
+	  VIEW_INSERTION=$(slice_DIR)/views.new/viq_slice_fast.insertion $(VIEW_RUN) > $(slice_DIR)/views.new/fast.log 2>&1 \
 	  || { tail -20 $(slice_DIR)/views.new/fast.log; exit 1; }
 	@grep -h "^view" $(slice_DIR)/views.new/*.log
 	for view in $(notdir $(SLICE_VIEWS)); do mv $(slice_DIR)/views.new/$$view $(slice_DIR)/$$view; done

@@ -16,7 +16,7 @@ TOP_THREADS = $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
 # the copy that is there.
 SLICE_COPY = $(top_DIR)/slice
 SLICE_VIEW_FILES = viq_slice.lef viq_slice_slow.lib viq_slice_fast.lib viq_slice_typical.lib \
-  viq_slice.gds viq_slice_final.def
+  viq_slice_slow.insertion viq_slice_fast.insertion viq_slice.gds viq_slice_final.def
 TOP_KEEP_SLICE ?= 0
 
 # The tree builder spends skew on timing unless -max_skew bounds it, and
@@ -119,7 +119,7 @@ $(TOP_BUMPS) &: $(TOP_STAMPS)/bumps
 # clock trunk and tree, then repair at both corners against the built tree
 $(TOP_STAMPS)/cts: FORCE | $(TOP_RESULTS)/3_place.odb
 	$(call content_stamp,$(TOP_STAMPS)/place flow/viq_top/cts.mk flow/viq_top/clock_trunk.tcl \
-	  flow/viq_top/post_cts.tcl,$(TOP_STAMP))
+	  flow/viq_top/post_cts.tcl $(SLICE_COPY)/viq_slice_slow.insertion $(SLICE_COPY)/viq_slice_fast.insertion,$(TOP_STAMP))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(ORFS_TOP) do-cts
