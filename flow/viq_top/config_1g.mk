@@ -35,3 +35,10 @@ export ECO_INPUT_SETUP_MARGIN = 16
 # and the setup that the completion parity's long paths are repaired to
 # first, in that repair's view, so that hold delay fits on the short branches
 export ECO_INPUT_SETUP_REPAIR = 30
+
+# The grade's slice reaches its port registers through a tree of LVT
+# buffers, sooner behind its clock pin than the top's tree reaches the top's
+# port registers: its clock pins are delayed against the slice views' port
+# insertion (post_cts.tcl, boundary balance), so that the two sets of port
+# registers stay within the 30 ps that the slice budgets allow.
+export VIQ_BOUNDARY_BALANCE = 1

@@ -126,6 +126,88 @@ dict for {name pin} $slice_pins {
   puts [format "%s clock pin: %d delay cells, %.1f ps against %.1f" $name $cells $arrival $latest]
 }
 
+# Boundary balance, where VIQ_BOUNDARY_BALANCE is 1. The slice budgets allow
+# 30 ps between the top's and a slice's port registers (integration notes,
+# Clocks). The slice's views give the mean clock arrival at its port
+# registers behind its clock pin, at each corner; each slice's clock pin gets
+# delay cells while one more brings the larger of the two corners'
+# differences from the mean of the top's registers on that slice's ports
+# nearer to zero.
+proc view_insertion {corner} {
+  set file $::env(SLICE_VIEWS)/viq_slice_$corner.insertion
+  set channel [open $file]
+  set words [split [string trim [read $channel]]]
+  close $channel
+  if {[llength $words] != 2 || ![string is double -strict [lindex $words 0]]} {
+    error "$file: no insertion delay"
+  }
+  lindex $words 0
+}
+
+proc slice_port_registers {name register_clocks} {
+  set names [lmap pin [get_pins -quiet $name/*] {get_full_name $pin}]
+  set inputs [lsearch -all -inline -regexp $names {/(wr_|wake_|cfg_hold$|cfg_flush$)}]
+  set outputs [lsearch -all -inline -regexp $names {/iss_}]
+  set found {}
+  foreach pin [concat [get_fanin -to [get_pins $inputs] -flat -startpoints_only] \
+      [get_fanout -from [get_pins $outputs] -flat -endpoints_only]] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $register_clocks $cell]} {
+      dict set found $cell [dict get $register_clocks $cell]
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "$name: no register of the top on its port paths"
+  }
+  dict values $found
+}
+
+if {[info exists ::env(VIQ_BOUNDARY_BALANCE)] && $::env(VIQ_BOUNDARY_BALANCE)} {
+  set insertion [dict create slow [view_insertion slow] fast [view_insertion fast]]
+  set register_clocks {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![string match u_slice* $cell]} {
+      dict set register_clocks $cell $pin
+    }
+  }
+  dict for {name pin} $slice_pins {
+    set registers [slice_port_registers $name $register_clocks]
+    set apart {}
+    foreach corner {slow fast} {
+      dict set apart $corner [expr {[mean_arrival $registers $corner] - [mean_arrival [list $pin] $corner]
+        - [dict get $insertion $corner]}]
+    }
+    set first [dict get $apart slow]
+    set step [dict create slow 15.0 fast 9.0]
+    set cells 0
+    while {$cells < 6} {
+      set now [expr {max(abs([dict get $apart slow]), abs([dict get $apart fast]))}]
+      set next [expr {max(abs([dict get $apart slow] - [dict get $step slow]),
+        abs([dict get $apart fast] - [dict get $step fast]))}]
+      if {$next >= $now} {
+        break
+      }
+      set outline [[$block findInst $name] getBBox]
+      set box [[[$block findInst $name] findITerm clk] getBBox]
+      set outward [expr {[$box yCenter] - [$outline yMin] < [$outline dy] / 2 ? -1.0 : 1.0}]
+      set before [dict create slow [mean_arrival [list $pin] slow] fast [mean_arrival [list $pin] fast]]
+      insert_buffer -buffer_cell $trim_cell -load_pins [list $pin] -buffer_name clk_trim_$name \
+        -location [list [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron + $outward}]]
+      incr cells
+      estimate_parasitics -placement
+      foreach corner {slow fast} {
+        set later [mean_arrival [list $pin] $corner]
+        dict set step $corner [expr {$later - [dict get $before $corner]}]
+        dict set apart $corner [expr {[dict get $apart $corner] - [dict get $step $corner]}]
+      }
+    }
+    puts [format "%s boundary balance: %d delay cells, port registers %.1f ps apart at slow (was %.1f),\
+      %.1f ps at fast, of %d registers of the top" $name $cells [dict get $apart slow] $first \
+      [dict get $apart fast] [llength $registers]]
+  }
+}
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clk_trim* [$inst getName]]} {
@@ -164,6 +246,15 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [$net getName]
 }
 puts "port buffers: $added added"
+estimate_parasitics -placement
+
+# scan_mode is held at 0 in the flow's constraints, under which the timer
+# gives its wires and those of the gates it holds constant no slew, so no
+# repair sees them; sign-off checks their slew in every mode. They are
+# repaired with the hold lifted, with a margin for routing.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
 repair_timing_helper
