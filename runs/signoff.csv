@@ -104,19 +104,19 @@ viq_top_1g_reve,bench_issue_per_cycle,6
 viq_top_1g_reve,bench_load_from_ns,259.308
 viq_top_1g_reve,bench_load_to_ns,1729.31
 viq_top_1g_reve,bench_partial_issue_per_cycle,2
-viq_top_1g_reve,cell_area_um2,3112.2
+viq_top_1g_reve,cell_area_um2,3127.53
 viq_top_1g_reve,core_area_um2,52825.5
 viq_top_1g_reve,die_area_um2,55460.1
 viq_top_1g_reve,excepted_endpoints,14066
 viq_top_1g_reve,exceptions,14
-viq_top_1g_reve,hold_slack_ns,0.013588
+viq_top_1g_reve,hold_slack_ns,0.013221
 viq_top_1g_reve,max_delays_ns,11
 viq_top_1g_reve,period_ns,1
-viq_top_1g_reve,power_mw,41.0424
-viq_top_1g_reve,setup_slack_ns,0.014587
+viq_top_1g_reve,power_mw,41.1647
+viq_top_1g_reve,setup_slack_ns,0.010882
 viq_top_1g_reve,synth_cells,15659
 viq_top_1g_reve,timed_endpoints,17697
-viq_top_1g_reve,wire_length_um,419552
+viq_top_1g_reve,wire_length_um,417777
 viq_top_revb,bench_cross_slice_wakeup_cycles,4
 viq_top_revb,bench_cycles,1584
 viq_top_revb,bench_dispatch_per_cycle,6
@@ -164,16 +164,16 @@ viq_top_reve,bench_issue_per_cycle,6
 viq_top_reve,bench_load_from_ns,259.308
 viq_top_reve,bench_load_to_ns,1729.31
 viq_top_reve,bench_partial_issue_per_cycle,2
-viq_top_reve,cell_area_um2,3074.94
+viq_top_reve,cell_area_um2,3064.72
 viq_top_reve,core_area_um2,52825.5
 viq_top_reve,die_area_um2,55460.1
 viq_top_reve,excepted_endpoints,14114
 viq_top_reve,exceptions,14
-viq_top_reve,hold_slack_ns,0.010927
+viq_top_reve,hold_slack_ns,0.011568
 viq_top_reve,max_delays_ns,11.176
 viq_top_reve,period_ns,1.176
-viq_top_reve,power_mw,32.8572
-viq_top_reve,setup_slack_ns,0.060487
+viq_top_reve,power_mw,32.917
+viq_top_reve,setup_slack_ns,0.075519
 viq_top_reve,synth_cells,15439
 viq_top_reve,timed_endpoints,17723
-viq_top_reve,wire_length_um,433315
+viq_top_reve,wire_length_um,437571
