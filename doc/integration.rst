@@ -237,12 +237,16 @@ the slices' registers behind their own trees (``scripts/port_clock.sh``).
 
 Every port budget counts from the mean arrival of its clock at the top's own
 registers. The chip's clock tree must therefore treat the ``clk`` pin as a
-sink whose registers lie about 454 ps (SS) behind it, and ``reg_clk`` as one
-about 75 ps behind it (sign-off of run 45; 472 and 105 ps in run 26), or the
-budgets below move by the difference. Inside the block, the top's and the
-slices' port registers lie within 27.9 ps of each other at SS and 19.6 ps
-at FF, against the 30 ps that the slice budgets allow
-(``scripts/port_clock.sh``, run 45).
+sink whose registers lie about 404 ps (SS) behind it at 850 MHz and 390 ps
+at 1 GHz, and ``reg_clk`` as one about 94 and 95 ps behind it (sign-off
+of revision E, run 71), or the budgets below move by the
+difference. Inside the block, the top's and the slices' port registers lie
+within 20.1 ps of each other at SS and 26.1 ps at FF at 850 MHz, and within
+26.0 and 24.0 ps at 1 GHz, against the 30 ps that the slice budgets allow
+(``scripts/port_clock.sh``, run 71). At 1 GHz each slice's clock pin carries
+a delay cell that brings the slice's port registers to the top's, since the
+slice's tree of LVT buffers reaches them about 20 ps sooner than the top's
+reaches its own (Vilaine-IQ top-level layout, Clock).
 
 The two clocks have no phase relation. The register port crosses between
 them only through two-flop synchronizers and held data, and every path
@@ -690,19 +694,19 @@ Open items
 ----------
 
 * Revision E's four configurations were signed off with ``--release`` in
-  run 69 on the working build, not from a clean checkout (Vilaine-IQ runs,
-  revision E). The items below stand open, and those that miss a target
-  are rows of ``signoff/pending``.
-* At 1 GHz the boundary register skew at SS is 34.7 ps against the 30 ps of
-  the budgets (``boundary_skew_1g``): the slice's clock tree, now of LVT
-  buffers, clocks its boundary registers about 20 ps before the top's.
+  run 71, a clean checkout (release 1.6). The items below stand open, and
+  those that miss a target are rows of ``signoff/pending``.
+* At 1 GHz flat timing leaves +0.3 ps of setup on the completion inputs,
+  against +10.9 ps in the top's own sign-off, since flat timing counts the
+  input budgets from the mean arrival of every register on ``clk``, the
+  slices' included, which lies 7.7 ps after the top's own at SS.
 * Completions of ops issued before ``rst_n`` alone that arrive after it are
   count errors, each costing a flush, unless execution is reset with the
   block.
 * Global routing leaves both 850 MHz levels over the router's reserved
-  capacity before detailed routing (run 69): the top by 102 tracks (166 at
+  capacity before detailed routing (run 71): the top by 79 tracks (140 at
   its first route) and the slice by 3 tracks at the south corners of its
-  keep-out. The 1 GHz levels end 8 and 1 over. Detailed routing closed every
+  keep-out. The 1 GHz levels end 5 and 1 over. Detailed routing closed every
   level with no violation.
 * The dispatch registers' root clock gate ``u_d0_gate`` stays open at idle,
   because its enable holds ``disp_ready[0]``. Its branch draws 0.204 mW, 0.52%

@@ -104,6 +104,13 @@ run level      commit  stage                   WNS     TNS      hold (SS/FF)   o
 69  top_reve   c54e4d2 revision E, PASS        +60.5   0        +28.9 / +10.9  102      0     3,075     reve.rst
 69  slice_1g   c54e4d2 revision E, PASS        +25.8   0        +28.2 / +9.6   1        0     2,578     reve.rst
 69  top_1g_e   c54e4d2 revision E, PASS        +14.6   0        +33.4 / +13.6  8        0     3,112     reve.rst
+70  top_1g_e   \-      balance, timing only    +21.9   0        +26.0 / +11.6  \-       \-    \-        boundary_1g.rst
+70  top_reve   728f120 sign-off, record        +75.5   0        +22.0 / +11.6  79       0     3,065     boundary_1g.rst
+70  top_1g_e   728f120 sign-off, record        +10.9   0        +32.8 / +13.2  5        0     3,128     boundary_1g.rst
+71  viq_slice  2476227 clean checkout, PASS    +39.5   0        +28.9 / +8.0   3        0     2,432     boundary_1g.rst
+71  top_reve   2476227 clean checkout, PASS    +75.5   0        +22.0 / +11.6  79       0     3,065     boundary_1g.rst
+71  slice_1g   2476227 clean checkout, PASS    +25.8   0        +28.2 / +9.6   1        0     2,578     boundary_1g.rst
+71  top_1g_e   2476227 clean checkout, PASS    +10.9   0        +32.8 / +13.2  5        0     3,128     boundary_1g.rst
 === ========== ======= ======================= ======= ======== ============== ======== ===== ========= ======================
 
 Runs 66 and 67 are the slices of both grades on the working build, judged
@@ -126,6 +133,15 @@ working build at the commits from ad84740 to the one that recorded it
 (Vilaine-IQ runs, the register port from power-up). Its global-route rows
 are placements tried on copies of the build; the ECO's nine tries are in
 that record.
+
+Run 70 is both tops laid out again on the working build with run 69's
+slices, for the 1 GHz boundary register skew: first the 1 GHz top with the
+slices' clock pins balanced alone, judged by ``signoff run --only timing``,
+which failed ``electrical`` on ``scan_mode``'s slew, then both tops with
+the ``scan_mode`` repair too, signed off with ``--record``. Run 71 is the
+clean checkout of 2476227, built and signed off with ``make signoff
+SIGNOFF_FLAGS=--release``: release 1.6. Its layouts are run 70's, the same
+DEFs byte for byte.
 
 Runs 68 and 69 are revision E on the working build. Run 68 is its first
 layout of both tops on release 1.5's constraints, whose sign-off failed

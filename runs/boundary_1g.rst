@@ -87,8 +87,11 @@ sign-off ``--only timing``                8 groups PASS            8 groups PASS
 setup slack, SS                           +75.5 ps                 +10.9 ps
 hold slack (worst corner)                 +11.6 ps                 +13.2 ps
 boundary register skew, SS / FF           20.1 / 26.1 ps           26.0 / 24.0 ps
-flat timing, func SS setup / FF hold      not run                  +107.1 / +9.6 ps
 ========================================= ======================= =======================
+
+``scripts/flat_timing.sh`` also ran on the 1 GHz top in run 70, but without
+the grade set, so at the 850 MHz period: its +107.1 ps of setup is no 1 GHz
+figure, and run 71 gives the grade's own.
 
 At 1 GHz the slices' port registers now lie at a mean of 396 to 398 ps at
 SS against 391.6 ps for the top's, and the worst pairs are write buses
@@ -97,3 +100,44 @@ launched at the top's earliest registers and caught by a slice's latest::
     NOTE u_slice5 capture minus launch from -12.3 ps (...) to 26.0 ps (u_dispatch.wr_op[415]$_DFFE_PP_ to u_slice5/payload[55]$_DFFE_PP_)
     PASS port_skew func SS 26.0 ps between the top's and the slices' port registers (at most 30.0)
     PASS port_skew func FF 24.0 ps between the top's and the slices' port registers (at most 30.0)
+
+
+Run 71: release 1.6
+-------------------
+
+Run 71 is a clean checkout of 2476227 (the fix, run 70's record and
+``boundary_skew_1g`` taken out of ``signoff/pending``) in an empty build
+folder, built and signed off with ``make signoff SIGNOFF_FLAGS=--release``
+in 2 h 5 min. Its four final DEFs equal run 70's byte for byte. Every level
+gave SIGNOFF PASS with the release bars, and every project script passed
+on both grades::
+
+    SIGNOFF PASS viq_slice_1g: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS viq_slice: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS viq_top_reve: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS viq_top_1g_reve: 31 passed; not applicable: lock, antenna, faults
+    PASS port_skew func SS 26.0 ps between the top's and the slices' port registers (at most 30.0)
+    PASS port_skew func FF 24.0 ps between the top's and the slices' port registers (at most 30.0)
+
+=========================================== ================ ===================
+run 71                                      ``viq_top_reve`` ``viq_top_1g_reve``
+=========================================== ================ ===================
+setup slack, SS                             +75.5 ps         +10.9 ps
+hold slack, SS / FF                         +22.0 / +11.6    +32.8 / +13.2
+flat timing, func SS setup / FF hold        +75.3 / +10.7    +0.3 / +9.6
+boundary register skew, SS / FF             20.1 / 26.1 ps   26.0 / 24.0 ps
+SLVT share, top / slice                     6.89% / 11.82%   8.46% / 25.15%
+cells placed and routed                     22,450           23,189
+global-route overflow, end (first)          79 (140)         5 (5)
+=========================================== ================ ===================
+
+The 1 GHz grade's flat setup fell from run 69's +30.0 ps to +0.3 ps, on
+the completion inputs (``cmpl_tag[9]`` to ``u_complete.wake_valid[1]``),
+still at least 0 as the grade's target asks. Flat timing counts the input
+budgets from the mean arrival of every register on ``clk``, slices
+included. In run 69 the slices' early registers put that mean at 377.8 ps,
+15.5 ps before the top's own registers, which flattered every input path
+by as much; with the slices balanced it lies at 397.5 ps, 7.7 ps after the
+top's own 389.8 ps. The top's own sign-off, which counts from its own
+registers, gives that path +10.9 ps. The top's ``scan_en`` path into the
+slices went from +34.4 to +20.3 ps in the top's sign-off (+10.5 ps flat).
